@@ -1,0 +1,176 @@
+========================
+Tomato-NHE Design Review
+========================
+
+The plan of Tomato-NHE was reviewed before design work by working concrete cases through it, and was then fixed. Each
+finding is kept below with its failing case, its severity, the fix taken and the test or run that will cover it. The
+bench run names are those of Tomato-NHE Specification, section 12. None of the covering tests or runs has been run
+yet.
+
+1 Review of the Architecture Plan
+=================================
+
+The findings of the review of the architecture plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - The sequencer's own read-modify-write bursts return on the DFI read port with valid high. A spilling hot-bin job counts about eight false keys per spill and ends early.
+     - serious
+     - Key qualifier input per pseudo-channel. A beat counts only with valid and key high.
+     - workload_full, with read bursts under a low key qualifier in a spilling hot-bin job. To be run.
+   * - R2
+     - Spill tables only receive adds, so a job after one that spilled bin B reads 32,768 too high in B.
+     - serious
+     - 1,024 spill clears at job start, ahead of every spill.
+     - spill_stall, two back-to-back jobs of which only the first spills. To be run.
+   * - R3
+     - A spill absorbed into the entry that the command port already presents under a low cmd_ready is lost, 2^15 counts.
+     - serious
+     - The command port takes the head entry out of the queue. A later spill of that bin opens a new entry.
+     - spill_stall with cmd_ready low for 0 to 20 cycles, and the command stability assertion. To be run.
+   * - R4
+     - With KEY_LANES below 4, back-to-back beats lose keys silently, and per-beat combining at three lanes gives two keys a cycle.
+     - serious
+     - Key gearbox, a sequencer rate of KEY_LANES beats in 4 cycles, sticky OVERRUN and combining per cycle.
+     - lanes2 and lanes3. To be run.
+   * - R5
+     - A job length in beats counts the unused lanes of the last beat.
+     - minor
+     - KEY_COUNT in keys per pseudo-channel, with the last beat's extra lanes masked.
+     - workload_full with 4m - 1 keys and a known key after the column. To be run.
+   * - R6
+     - With a toggle handshake, a lone channel reset makes a partition start a phantom job, or hang the job, depending on the job count.
+     - serious
+     - Four-phase level handshake reset to 0 on both sides. The start detector arms only after ctl_start was seen low. START is refused while a domain is in reset.
+     - resets, each reset alone at its minimum length after odd and even job counts. To be run.
+   * - R7
+     - A channel reset during the merge hangs nhe_sum, and rst_bd_n during the merge shifts later totals onto wrong bins.
+     - serious
+     - Abort rule with a flush of nhe_sum and the FIFOs. Egress words carry their bin.
+     - abort and resets, with resets in each cycle of a FIFO transfer. To be run.
+   * - R8
+     - Bank SRAMs start undefined, keep an aborted job's counts and take writes in scan shift, so a job counts garbage.
+     - serious
+     - Every bank is cleared at job start before intake opens.
+     - resets in four states with SRAM models that start at X, and the four-state check after scan shift. To be run.
+   * - R9
+     - Live configuration registers drive the switches and job values, so rst_cfg_n in mid-job moves clocks in traffic and zeroes the job.
+     - serious
+     - Job registers copied at START in the clk_bd domain. Writes to them while busy get SLVERR. The switches follow the job copy.
+     - axi_errors and bin_change. To be run.
+   * - R10
+     - The spill accept inside the increment loop needs about 875 ps against 646 ps at SS.
+     - serious
+     - A registered spill credit per bank, read by stage 7 from a local flop.
+     - Sign-off timing of nhe_part at SS through the bank loop, and spill_stall with four banks crossing 2^15 in one cycle. To be run.
+   * - R11
+     - Port budgets at the top count from the islands' mean arrival (about 170 ps) while partitions launch at about 380 ps, so cmd outputs miss by about 40 ps.
+     - serious
+     - Island trees padded to the partition's view latency within 60 ps.
+     - Sign-off timing of nhe_top in full_bin at SS, command output slack and island latency. To be run.
+   * - R12
+     - A top IR share of 1.5% with point bump feeds gives 2.2 to 4.5% at an estimated 2 W/mm².
+     - serious
+     - Bumps on a 40 um grid per rail modelled as 16 um pads on M9, set strap widths, split 0.3% and 1.7%.
+     - Sign-off power and IR of nhe_top with pad sources. To be run.
+   * - R13
+     - In scan shift the top's roots cannot select scan_clk, and partition views written with case analysis lack scan_clk arcs.
+     - serious
+     - A test multiplexer after every top root. Partition views written from constraints with all clocks and no case analysis.
+     - Sign-off constraint check of nhe_top in scan_shift, and the scan shift simulation through scan_in[19:16]. To be run.
+   * - R14
+     - Block ports meet partition pins directly, so the top's port buffer check fails on about 1,350 south ports.
+     - serious
+     - A 2 um port band with a buffer at each port. The DFI budget keeps about 30 ps for it.
+     - Sign-off electrical check of nhe_top. To be run.
+
+
+2 Second Review of the Plan
+===========================
+
+The cases of a second review of the plan are listed below with the decision taken on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - D1
+     - Nothing tells the sequencer when a started job can take keys. A beat during the bank clear is dropped or overwritten, so the job hangs or comes out short, and the PHY cannot tell when ck_ch may stop.
+     - serious
+     - STATUS.READY, set when every switch is done and every bank cleared. Key beats, and a stop of ck_ch after a change to the reduced bin, only after READY. Beats before intake opens are ignored.
+     - bin_change with junk beats in the window after START and ck_ch stopped after READY. To be run.
+   * - D2
+     - Spills queued in a partition that is not reset survive an abort and add to the next job's fresh table. A merge word sent before the abort can enter a FIFO after its flush.
+     - serious
+     - On abort each partition flushes its spill queues and empties its pipelines, then acknowledges. The top flushes and sets DONE only after every acknowledge and the end of every reset.
+     - abort, with spills queued behind a slow cmd_ready in partition 1 when rst_ch0_n aborts. To be run.
+   * - D3
+     - rst_bd_n alone resets the bin select and moves running partitions to another clock, so a command can be taken twice or a partition stops.
+     - serious
+     - rst_bd_n resets every partition. cmd_valid falls with the reset. A partition stays in reset until its switch is done. The select resets to clk_bd.
+     - resets, rst_bd_n in a full-bin job with a command presented, with the switch assertions. To be run.
+   * - D4
+     - A read of a word at the edge where another sub-counter of it is written returns undefined data, and forwarding by sub-counter misses it. Streaming keys hit this often.
+     - serious
+     - Forwarding by word address with whole words, unmasked writes, and an SRAM model that returns X on such a read.
+     - workload_full and spill_stall, bins sharing a word 1 to 3 cycles apart on one bank. To be run.
+   * - D5
+     - The top's DFI budget counts from the islands' arrival, which may differ from the partition's by 60 ps, so a path that fails by 38 ps can pass.
+     - serious
+     - The top's DFI and command ports are also timed against the fixed insertion of 380 ps and 650 ps by a project check. Both checks must pass.
+     - The fixed-insertion check and sign-off timing of nhe_top. To be run.
+   * - D6
+     - The strip relies on SRAMs turned by 90 degrees, which the process cannot make. Standing them in the strip gives about 26% utilization against 62%.
+     - serious
+     - Every SRAM upright. The FIFO SRAMs stand in two columns at the west and east die edges, and the strip shrinks to what 62% gives.
+     - The floorplan check (orientation, utilization) and the early sign-off check of nhe_top. To be run.
+
+
+3 Floorplan Change
+==================
+
+The move of the FIFO SRAMs out of the strip changes the architecture, so it was reviewed in the same way. The figures
+below are those of Tomato-NHE Specification, section 7, which rest on an estimated 0.11 um² per instance.
+
+==============================================  ==================================================================
+Case                                            Result
+==============================================  ==================================================================
+Column height                                   Macros 2 x 33.6 + 2 x 28.0 = 123.2 um in a partition height of
+                                                138.24 um, 15.0 um spare for halos and gaps
+Longest streams (channels 1 and 2)              About 220 um on M6, some 100 ps at SS with drivers, against about
+                                                500 ps left of a 666.7 ps cycle with a register at each end
+Top utilization over the strip and columns      4,480 / 7,238 um² = 61.9%, the columns at 73% and the strip at 49%
+Bus tracks                                      About 330 wires over an outer partition, 15% of its M6 tracks
+Aspect                                          515.4 x 146.88 um, 3.5 to 1, against about 3.16 before the change
+Rows beside column macros                       About 4.7 um long, under the 14 um the stock tap step needs
+==============================================  ==================================================================
+
+The finding is entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1
+     - The move of the FIFO SRAMs to two columns at the die edges, worked through as in the table above. The columns fit and the longer streams hold their timing. The aspect grows to about 3.5 to 1, and the short rows beside the column macros get no taps from the stock tap step.
+     - minor
+     - The aspect is kept, because a taller strip would only lower utilization. The floorplan script places a tap in each short row beside a column macro. All figures are derived again from the first synthesis.
+     - The floorplan check, the early sign-off check of nhe_top (taps) and the first routing run of nhe_top. To be run.

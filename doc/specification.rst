@@ -1,0 +1,659 @@
+========================
+Tomato-NHE Specification
+========================
+
+Tomato-NHE is a four-channel near-bank histogram engine for an HBM3 base die. It bins 32-bit keys by a multiply-shift
+hash as they stream out of DRAM, keeps a private copy of 512 counters in every bank SRAM, and spills large counts to DRAM
+through the channel's near-memory sequencer. At the end of a job the partitions merge their copies, and the top sums the
+eight pseudo-channels and writes the histogram back through one home channel. The block is written in SystemVerilog
+and closed in ASAP7 at SS, 0.63 V, 100 C, in the full bin (1.5 GHz channel clock), the reduced bin (1.0 GHz base-die
+clock) and scan shift on one layout.
+
+The ports, the registers and every rule needed to verify the block are given in Tomato-NHE Interface Specification.
+
+
+1 Design
+========
+
+1.1 Hierarchy
+-------------
+
+The block has two levels. The partition is hardened once and placed four times, and the top holds the partitions,
+the summing logic and the configuration port. The levels are listed below.
+
+==========  ==============  =========  =======================  ================================================  ==============
+Level       Module          Instances  Own size (estimate)      SRAM macros                                       Signal layers
+==========  ==============  =========  =======================  ================================================  ==============
+Partition   nhe_part        4          70,000 instances         8 fakeregfile_128x64 (banks)                      M1 to M5
+Top         nhe_top         1          22,000 instances         4 fakeregfile_128x64 (ingress FIFOs),             M1 to M7
+                                                                4 fakeregfile_64x64 (egress FIFOs)
+==========  ==============  =========  =======================  ================================================  ==============
+
+The sizes are estimates until the first synthesis of each level, whose run record will give the measured counts.
+
+1.2 Units
+---------
+
+Each unit is one module in its own file. The units and where they sit are listed below.
+
+======================  =========================  ============================================================
+Module                  Instances                  Function
+======================  =========================  ============================================================
+nhe_pc_slice            2 per partition            One pseudo-channel's pipeline from DFI capture to spill queue
+nhe_dfi_capture         1 per slice                DFI capture registers and intake gating (stage 0)
+nhe_key_gearbox         1 per slice                Feeds KEY_LANES keys a cycle, present only with KEY_LANES below 4
+nhe_key_lane            KEY_LANES per slice        Multiply-shift hash (stages 1 to 3)
+nhe_combine_xbar        1 per slice                Same-bin combining and bank steering (stage 4)
+nhe_bank                4 per slice                Counter bank read-modify-write (stages 5 to 8)
+nhe_clock_gate          1 per bank                 Bank clock gate, ICGx1_ASAP7_75t_R
+nhe_sram_128x64         1 per bank, 1 per ingress  Wrapper of fakeregfile_128x64
+nhe_spill_queue         1 per slice                16-entry coalescing spill queue with bank credits
+nhe_merge               1 per partition            End-of-job merge of the eight banks
+nhe_cmd_port            1 per partition            Sequencer command arbiter and output register
+nhe_part_ctl            1 per partition            Job start, clear, done and abort control
+nhe_clock_switch        1 per partition, island    Glitch-free switch between ck_ch and clk_bd
+nhe_test_clock_mux      every clock root           Selects scan_clk in scan shift
+nhe_reset_sync          every reset domain         Asynchronous assertion, synchronous release, 2 stages
+nhe_sync                Clock-domain crossings     Two-flop synchronizer
+nhe_island              u_island0 to u_island3     Channel n's FIFO ends, stream registers and clock root at the top
+nhe_async_fifo          2 per island               Two-clock FIFO around one SRAM macro
+nhe_sram_64x64          1 per egress FIFO          Wrapper of fakeregfile_64x64
+nhe_sum                 u_sum                      Sum of the eight pseudo-channel totals of each bin
+nhe_axi_lite            u_axi                      AXI4-Lite port and configuration registers
+nhe_job_ctl             u_job                      Job registers, switch sequence, handshake and abort
+======================  =========================  ============================================================
+
+
+2 Parameters
+============
+
+The package nhe_pkg holds the sizes below.
+
+==================  ================  ======================================================================
+Parameter           Value             Meaning
+==================  ================  ======================================================================
+KEY_LANES           4 (2 to 4)        Key lanes per pseudo-channel, set by the define NHE_KEY_LANES
+BINS                512               Bins per job, bin index 9 bits
+Bank word           bin[8:2]          128 words of four 16-bit sub-counters, sub-counter bin[1:0]
+SPILL_UNIT          2^15              Count carried by one spill
+SPILL_DEPTH         16                Spill queue entries per slice, entry count 16 bits, saturating
+Key                 32 bits           Bin is bits 31:23 of (key x HASH_MULT) mod 2^32
+Totals              below 2^18        Per pseudo-channel and bin after the merge, 2^21 after the sum
+==================  ================  ======================================================================
+
+KEY_LANES sets the throughput and most of the partition's area, since every lane has its own 32 x 32 multiplier. It is
+set after the first synthesis to the value in the range 2 to 4 that brings the partition nearest 70,000 instances. That
+figure and the chosen value will be filled in here from the first synthesis run of nhe_part. A partition of more than
+the 110,000 synthesized cells that sign-off fits in one level would allow a value below the range, and the run record
+would say so.
+
+
+3 Data Flow
+===========
+
+3.1 Pipeline
+------------
+
+Each partition holds two identical pseudo-channel slices, the merge unit, the command port and its control. A slice
+takes one 128-bit beat (four keys) a cycle through the stages below.
+
+=====  ====================  =======================================================================================
+Stage  Unit                  Work
+=====  ====================  =======================================================================================
+0      nhe_dfi_capture       Data, valid and key qualifier captured at the pins. A beat counts only with valid and key
+                             high while intake is open. The last beat's lanes past the key count are masked
+1-3    nhe_key_lane          Pipelined low-half 32 x 32 multiply, bin = product[31:23]
+4      nhe_combine_xbar      Lane j is first if valid and no earlier valid lane has its bin. Its count is the number of
+                             valid lanes from j up with that bin. Bank j gets lane j's (first, bin, count)
+5      nhe_bank              Update register drives the SRAM read enable and word address bin[8:2]
+6      nhe_bank              SRAM read data registered. Forwarding match flags computed and registered
+7      nhe_bank              Word select (forwarded or read), sub-counter add, spill and saturation, new word
+8      nhe_bank              Whole 64-bit word written with every mask bit set
+=====  ====================  =======================================================================================
+
+The SRAM captures the read at the edge that ends stage 5 and writes at the edge that ends stage 8. A beat sampled at
+the pins therefore reaches its counter write nine edges later, inside the limit of ten cycles.
+
+With KEY_LANES below 4 the gearbox between stages 0 and 1 takes four-key beats and feeds KEY_LANES keys a cycle.
+Combining then works on the keys of one cycle. The gearbox holds two beats, which the sequencer's rate of KEY_LANES
+beats in 4 cycles never overfills. A beat that finds it full is dropped and sets the sticky overrun status.
+
+3.2 Bank read-modify-write and forwarding
+-----------------------------------------
+
+A bank is a fakeregfile_128x64 used as a single-clock 1R1W memory, with rclk and wclk both on the bank's gated clock.
+Word w holds the sub-counters of bins 4w to 4w+3. An update V that follows an older update U to the same word by d
+cycles reads the word before U's write has landed when d is 1 or 2, and at the same edge as U's write when d is 3. The
+macro's read data is undefined in that last case. Forwarding therefore compares word addresses and takes U's whole new
+word from the sources below, the youngest match winning.
+
+=====  ===================================  ==============================================================
+d      U's position at V's stage 7          Source of the word
+=====  ===================================  ==============================================================
+1      Stage 8 write register               Write register
+2      Written one edge ago                 First holding register (last written word and its address)
+3      Written two edges ago                Second holding register
+4+     Written before V's read              SRAM read data
+=====  ===================================  ==============================================================
+
+The match flags are computed in stage 6 and registered, so stage 7 sees only flops. Writes are never masked, so a
+forwarded word carries every sub-counter of the word. The macro's simulation model returns X for a read of a word
+written at the same edge, so a missing forward shows in simulation.
+
+The bank clears its 128 words in 128 cycles at the start of a job by writing zero words, with no reads. The merge reads
+through the same read port while the update pipeline is idle. The bank clock gate is enabled while an update is in
+stages 5 to 8, during the clear and during merge reads. Its test enable is scan_en.
+
+3.3 Spill credit and queue
+--------------------------
+
+Let n be the sub-counter plus the update's count. When n reaches 2^15 and the bank's credit flop is set, the bank
+writes n - 2^15, offers a spill of the bin to its slice's spill queue and clears the credit. When n reaches 2^15
+without a credit, it writes n limited to 65,535 and offers again at the bin's next update that finds a credit. A
+counter that would pass 65,535 saturates and sets the pseudo-channel's sticky lost status.
+
+The accept is kept out of the one-cycle increment loop by the credit. Each bank holds one credit flop. The queue grants
+a credit to a bank without one only while its free entries outnumber the credits held plus the offers in flight, and
+the grant is registered. An offer made with a credit is always taken, and stage 7 reads only the bank's own flop.
+
+Up to four banks can offer in one cycle. An offer whose bin matches a queued entry adds one to that entry's count, and
+offers of one bin in one cycle join one entry. Other bins open new entries in bank order. Entries leave in the order
+they were opened. The command port pops the head entry into its own output register, after which the entry no longer
+exists, so a later spill of that bin opens a new entry. An entry's count saturates at 65,535, and a spill absorbed
+beyond that sets the lost status.
+
+3.4 Command port
+----------------
+
+The command port issues one command per transfer from an output register that holds cmd_valid, cmd_write, cmd_addr and
+cmd_data until cmd_ready. At the start of a job it issues the 1,024 spill-table clears (write, data 0, addresses 0 to
+1,023 in order) ahead of every other command. It then chooses round robin among spill queue 0, spill queue 1 and the
+write-back stream. A spill command adds count x 2^15 to {0, pc, bin}. A write-back command writes the bin total to
+{1, 0, bin}. cmd_valid at the pin is the output register's valid ANDed with the synchronized reset, so it falls at once
+when the partition's reset is asserted.
+
+3.5 Merge, sum and write-back
+-----------------------------
+
+When both slices have taken their key count and their pipelines are empty, nhe_merge reads every word of the eight
+banks in lockstep. For each bin it adds the four bank copies of each pseudo-channel and sends one 64-bit word on
+``mg_`` (pseudo-channel 1 total in bits 63:32, pseudo-channel 0 total in bits 31:0), 512 words in bin order, to ingress
+FIFO n at the top.
+
+nhe_sum runs on clk_bd. It pops the four ingress FIFOs together, adds the eight totals of each bin and pushes 512 words
+into the home channel's egress FIFO. Each word holds the bin in bits 63:55 and the total in bits 20:0. The home
+partition turns each ``wb_`` word into a result write whose address comes from the word's bin field, so a lost or extra
+word can never shift a total onto another bin.
+
+The ingress FIFOs (128 words) absorb the skew between partitions whose merges start apart, and back-pressure on
+mg_ready stalls a merge that runs ahead. The egress FIFO (64 words) absorbs the home channel's command back-pressure.
+
+
+4 Job Control
+=============
+
+4.1 Start and handshake
+-----------------------
+
+The configuration registers sit in the clk_cfg domain on rst_cfg_n. START copies HASH_MULT, KEY_COUNT and JOB_CFG into
+job registers in the clk_bd domain (nhe_job_ctl), which change only while no job runs. clk_cfg and clk_bd are
+synchronous with aligned rising edges, so paths between them are timed and have no synchronizer. Their resets differ,
+so every request between them is a level that the receiving side ignores while the sending side is in reset. DONE and
+ABORTED live in the clk_cfg domain, because rst_bd_n sets them when it aborts a job.
+
+If the job's bin select differs from the switches' current select, nhe_job_ctl moves all eight switches and waits for
+every switch-done status. It then drives the job values to the partitions as static levels and raises ctl_start. The
+handshake is four-phase on levels that reset to 0 on both sides. ctl_start is held until every sts_done is high, and
+then DONE is set and ctl_start lowered. A partition lowers sts_done when it sees ctl_start low, and arms its start
+detector only after it has seen ctl_start low since its own reset, so neither side can take a stale level after a reset.
+
+At ctl_start a partition clears its banks (128 cycles) while its command port issues the 1,024 spill clears. sts_ready
+rises when the clear ends and opens intake. STATUS.READY is every switch done and every sts_ready high. A partition
+raises sts_done when its merge has been sent, its spill queues are empty, its command register is empty and, in the
+home channel, its 512 result writes have been issued.
+
+4.2 Abort
+---------
+
+A reset of rst_bd_n or of any rst_ch{n}_n during a job aborts it. nhe_job_ctl sees each reset through a synchronizer and
+raises ctl_abort to every partition. A partition that sees ctl_abort stops intake, merge and write-back, lets the
+command port finish the command it presents, flushes its spill queues, waits for its pipelines to empty and raises
+sts_done as the acknowledge. nhe_job_ctl waits for the acknowledge of every partition not in reset and for the end of
+every reset. It then flushes nhe_sum and all eight FIFOs, sets ABORTED and DONE, and lowers ctl_start and ctl_abort.
+Because the flush waits for the acknowledges, a merge word sent before the abort can no longer enter a FIFO after it.
+The bounds that verification checks are in Tomato-NHE Interface Specification, section 10.
+
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The block has four channel clocks, the base-die clock, the configuration clock and a scan clock. SDC clock names equal
+their port names, as listed below.
+
+=============  ============  ============  =================================  ================================================
+Clock          Period (ps)   Uncertainty   Source                             Clocks
+=============  ============  ============  =================================  ================================================
+ck_ch0 to 3    666.7         20 / 8 ps     Channel PHY, asynchronous          Partition n and island n, full bin only
+clk_bd         1,000         30 / 8 ps     Base-die PLL                       The top always, partitions and islands in the reduced bin
+clk_cfg        2,000         60 / 8 ps     Base-die PLL, aligned with clk_bd  AXI4-Lite port and configuration registers
+scan_clk       10,000        300 / 8 ps    Tester                             Every scan register in scan shift
+=============  ============  ============  =================================  ================================================
+
+Uncertainty is given as setup / hold. OCV is 5% early and late on cells and nets, and 10% on the SRAMs, which have a
+typical view only, so every SRAM timing figure is an estimate. The three modes are named as below in every SDC, limits
+file and report.
+
+=============  ======================  =========  =======
+Mode           Partition clock         scan_mode  scan_en
+=============  ======================  =========  =======
+full_bin       ck_ch (1.5 GHz)         0          0
+reduced_bin    clk_bd (1.0 GHz)        0          0
+scan_shift     scan_clk (100 MHz)      1          1
+=============  ======================  =========  =======
+
+Each mode's SDC holds every switch by case analysis on the clock gate of the source that the mode leaves out. The top
+times a partition through its Liberty view, which has arcs from both clock pins, so each functional mode's SDC also
+disables the arcs of the unselected pin on each partition instance. The partition's views are written from a constraint
+file that defines ck_ch, clk_bd and scan_clk with no case analysis, so that they hold arcs for all three.
+
+5.2 Clock switching
+-------------------
+
+Each partition clock root is an nhe_clock_switch that selects ck_ch or clk_bd, followed by an nhe_test_clock_mux that
+selects scan_clk when scan_mode is high, the root buffer and one tree for both functional modes. Island n at the top has
+the same two cells fed by ck_ch{n} and clk_bd. All eight switches follow the job's bin select and move only between
+jobs.
+
+The switch has, per source, a two-flop synchronizer of its select ANDed with the other side being off, clocked on that
+source and driving a kit ICG on that source. The two gated clocks are ORed. switch_done is high when the enabled source
+equals the select. While its raw reset is asserted the switch selects clk_bd, because clk_bd always runs. Its ck_ch side
+is turned off at once by an asynchronous reset, and clk_bd comes on through its own synchronizer two to three clk_bd
+cycles later, so that the partition's registers see clock edges during the reset. A partition is held in reset while its
+switch is not done (section 6). An island is not, because its FIFOs are empty between jobs and their two ends must be
+reset together.
+
+The rules below are testbench assertions and hold at all times, through resets included.
+
+- One source at a time. The two ICG enables are never high together.
+- No output pulse shorter than 333 ps, half the faster period, in either phase.
+- A switch is done within 16 cycles of the slower clock (clk_bd) after its select changes or its reset is asserted.
+
+A move takes at most three ck_ch cycles to turn the old source off and three clk_bd cycles to turn the new one on,
+about 5 ns, against the 16 ns of the rule. ck_ch must run whenever a switch moves to or from it.
+
+5.3 Clock tree plan
+-------------------
+
+The insertion delays below are fixed, because the PHY's and the base die's budgets assume them.
+
+=============================  ==========================================================================
+Tree                           Plan
+=============================  ==========================================================================
+Partition                      380 ps from the ck_ch or clk_bd pin through the switch to the leaves, skew
+                               60 ps in either functional mode. The switch sits at the partition's centre,
+                               so the south ck_ch pin and the north clk_bd pin each run about 69 um to it
+clk_bd at the top              650 ps from the block pin to every leaf. The trunk reaches each partition's
+                               clk_bd pin at 270 ps, so partition leaves land at 650 ps, within 120 ps of
+                               the top's own leaves
+clk_cfg                        Balanced with the top's clk_bd leaves within 120 ps, because paths between
+                               the two are timed as synchronous
+Island n                       Padded to the insertion of partition n's view at ck_ch (about 380 ps) within
+                               60 ps, and its clk_bd leaves to partition n's clk_bd leaves alike
+=============================  ==========================================================================
+
+The top's port budgets count from the islands' mean arrival, so the padding makes them hold for the partitions'
+registers. The DFI and command ports at the top are also timed against the fixed figures by a project check (section
+9.6).
+
+
+6 Resets
+========
+
+Each domain's raw reset is asserted asynchronously and released through an nhe_reset_sync of two stages in the domain.
+Every other functional register has a synchronous reset or none, so that every one can be a scan register. At the top,
+partition n's rst_ch_n and island n's raw reset are rst_ch{n}_n AND rst_bd_n, so rst_bd_n resets every partition.
+Inside the partition the synchronizer's input is rst_ch_n AND switch_done, so the partition stays in reset until its
+switch has settled. What each reset does, as seen at the ports, is given in Tomato-NHE Interface Specification,
+section 10.
+
+A reset must last long enough for every clock, pipeline and handshake that it clears. The terms are listed below in
+cycles of the domain's slowest running clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Term
+     - rst_ch{n}_n
+     - rst_bd_n
+     - rst_cfg_n
+   * - Switches settle on clk_bd, so that the registers are reset on edges of a settled clock
+     - 16 clk_bd
+     - 16 clk_bd
+     - none
+   * - Two-stage synchronizers sample the reset (abort detection in nhe_job_ctl, FIFO ends in clk_bd, request gating in clk_bd)
+     - 2 clk_bd
+     - 2 clk_bd
+     - 2 clk_cfg
+   * - The other domain records it (START refusal and ABORTED in clk_cfg, one clk_cfg cycle, or the cleared START request in clk_bd)
+     - 2 clk_bd
+     - 2 clk_bd
+     - 1 clk_cfg
+   * - Pipelines, queues, FIFO pointers and the ctl_start and sts_done levels clear on an edge under reset
+     - inside the terms above
+     - inside the terms above
+     - 1 clk_cfg
+   * - Minimum length
+     - 20 clk_bd (20 ns)
+     - 20 clk_bd (20 ns)
+     - 4 clk_cfg (8 ns)
+
+Every pipeline register, queue entry valid, FIFO pointer and handshake level clears at the first edge under reset.
+These clears therefore need no time of their own once the clock has settled. After release, START is refused for a
+hold-off of 32 clk_bd cycles. The hold-off covers a switch's move back to the job's bin (16 cycles), the partition's
+synchronizer release and the top's synchronizers, so that no partition is still in reset when ctl_start rises.
+
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition's outline follows from its cell area at 63% utilization, counting the macros. Its height is set by the
+bank column. The derivation is below, with the cell area estimated at 0.11 um² per instance until the first synthesis
+run of nhe_part gives the measured area.
+
+=====================================  =====================================================  ==============
+Item                                   Derivation                                             Value
+=====================================  =====================================================  ==============
+Standard cells                         70,000 x 0.11 um²                                      7,700 um²
+Bank macros                            8 x 8.36 x 33.6 um                                     2,247 um²
+Area at 63%                            (7,700 + 2,247) / 0.63                                 15,789 um²
+Bank column                            4 x 33.6 um, macros abutted                            134.4 um
+Height                                 Bank column + 1.92 um to each edge, 512 rows of 0.27   138.24 um
+Width                                  15,789 / 138.24, rounded to the site grid              114.3 um
+=====================================  =====================================================  ==============
+
+Slice 0 fills the west half and slice 1 the east half. Each slice's four banks stand in a column on the partition's
+outer edge, slice 0's mirrored (MY) and slice 1's upright (R0), so that all SRAM pins face the slice's logic. The DFI
+capture registers of each slice sit on the south edge under their pins. Lanes and crossbar lie between the capture
+registers and the banks. The spill queues, command port, merge and control lie in the middle, with the command port
+near its south-edge pins. The rows beside a bank column are about 47 um wide.
+
+The partition's pins are on M5 as listed below. With 340 pins the south edge has an average pitch of 0.34 um, seven
+M5 tracks.
+
+===========  =====================================================================================  ======
+Edge         Pins                                                                                   Count
+===========  =====================================================================================  ======
+South        dfi_rddata_p{k}, dfi_rddata_valid_p{k}, dfi_rddata_key_p{k} (slice 0 west, slice 1     340
+             east), cmd_* in the middle, ck_ch, rst_ch_n
+North        mg_*, wb_*, ctl_*, sts_*, clk_bd, scan_clk, scan_mode, scan_en, scan_in, scan_out       219
+===========  =====================================================================================  ======
+
+7.2 Die and top
+---------------
+
+The die holds, from south to north, a 2.16 um port band (8 rows), the row of partitions with the FIFO columns at its
+two ends, and the top's strip. The port band holds a BUFx4_ASAP7_75t_R at each of the 1,356 south ports (339 a
+channel, ck_ch{n} going to its clock root), some 35 um² in 247 um² under each partition. Channels of 6 um lie between
+the partitions and between each outer partition and its column. They hold only the top's power grid.
+
+Every SRAM stands upright (R0 or MY), because the process's gates and fins run in one direction, so a macro turned by
+90 degrees could not be manufactured. The eight FIFO SRAMs stand in two columns at the west and east edges of the die.
+The west column holds channels 0 and 1 (mirrored, MY) and the east column channels 2 and 3 (R0), so that the pins face
+the logic. Channel 1's and 2's pairs stand in the upper half of their columns, nearer the strip edge where their
+streams arrive. Island n sits beside its FIFOs. The derivation of the columns and the strip is below. The top's
+utilization is measured over the strip and the two columns, the port band and the channels being reserved for port
+buffers and the grid.
+
+=====================================  =====================================================  ==============
+Item                                   Derivation                                             Value
+=====================================  =====================================================  ==============
+Top standard cells                     22,000 x 0.11 um²                                      2,420 um²
+FIFO macros                            4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 um                   2,060 um²
+Area at 62%                            (2,420 + 2,060) / 0.62                                 7,226 um²
+Column macro height                    2 x 33.6 + 2 x 28.0 um                                 123.2 um
+Column height                          Partition height, leaving 15.0 um between and          138.24 um
+                                       around the four macros
+Island logic                           About 500 registers for both FIFO ends and the two     200 um² each
+                                       stream stages
+Column width                           8.36 macro + 1.08 halo + 2 x 200 / (0.62 x 138.24)     14.1 um
+Columns                                2 x 14.1 x 138.24                                      3,898 um²
+Die width                              2 x 14.1 + 5 x 6 + 4 x 114.3                           515.4 um
+Strip height                           (7,226 - 3,898) / 515.4, rounded to 24 rows            6.48 um
+Die height                             2.16 + 138.24 + 6.48                                   146.88 um
+Top utilization                        4,480 / (3,898 + 515.4 x 6.48)                         61.9%
+=====================================  =====================================================  ==============
+
+The die comes to about 515 x 147 um, an aspect of 3.5 to 1. Every figure above will be derived again from the first
+synthesis run of nhe_top and of nhe_part.
+
+The rows beside a column macro are about 4.7 um long. The stock tap step leaves rows under 14 um beside a macro without
+well taps, so the floorplan script places a tap cell in each of them itself.
+
+The strip holds nhe_sum, nhe_job_ctl, nhe_axi_lite, the clk_bd and clk_cfg roots and the north block pins. Its 6.48 um
+gives too few M6 tracks for the wide buses, so the buses run on M6 and M7 over the partitions, which route only to M5.
+Over partition 0 (and likewise partition 3) they come to about 330 wires: channel 1's ``mg_`` and ``wb_`` streams (132),
+the ingress read data of two channels (128) and the egress write data with its enables (66). These use about 15% of the
+2,160 M6 tracks across the partition's height.
+
+7.3 Streams between partitions and islands
+------------------------------------------
+
+Island n is fed from partition n's north-edge pins over M6 and M7. The ``mg_`` and ``wb_`` streams have a register at
+each end, the partition's own port register and the island's input register, and the island's ready is registered too.
+Channel 1's and 2's wires are the longest, about 185 um from the middle of the partition's north edge to its column
+plus up to 35 um down the column. With the flow's RC settings for M6 (11.9 Ω/um, 0.176 fF/um) 220 um is about 2.6 kΩ
+and 39 fF, some 40 ps of wire delay, and about 100 ps at SS with drivers and one repeater. Against 666.7 ps less 20 ps
+uncertainty, 60 ps of allowed skew between the partition's and the island's leaves, about 50 ps clock-to-output and 20
+ps setup, that leaves roughly 400 ps of margin. The clk_bd buses between the columns and nhe_sum (about 260 um) get a
+full 1 ns cycle with a register at each end.
+
+7.4 Block pins and layers
+-------------------------
+
+The block's pins are placed as below. Partitions route on M1 to M5 and the top on M1 to M7.
+
+=======  ================================================================================  ===================
+Edge     Pins                                                                              Layer
+=======  ================================================================================  ===================
+South    dfi{n}_*, cmd{n}_*, ck_ch{n}, rst_ch{n}_n, each channel's under its partition     M5
+North    cfg_*, clk_bd, clk_cfg, rst_bd_n, rst_cfg_n, scan_clk, scan_mode, scan_en,        M7
+         scan_in, scan_out
+=======  ================================================================================  ===================
+
+
+8 Power Grid
+============
+
+The grid uses M1 and M2 rails and M5 straps inside the partitions, whose supply pins are on M5. The top's own rows in
+the strip and the columns take the same rails and M5 straps. The top adds M6 to M9 over the whole die as below. The
+M6 straps join the M5 straps to M7 and are kept sparse, because the top's buses of section 7.2 run on M6.
+
+======  ==================================  ===================================================
+Layer   Width                               Use
+======  ==================================  ===================================================
+M1, M2  Rails                               Standard-cell rows, partitions and top
+M5      Set by the partition's grid         Partition straps and supply pins, top rows
+M6      Sparse straps                       Joins M5 to M7
+M7      0.544 um                            Top straps over the whole die
+M8      1.6 um                              Top straps
+M9      1.6 um                              Top straps, bump landing
+======  ==================================  ===================================================
+
+VDD and VSS are fed from bumps on a 40 um grid per rail, each modelled as the points of a 16 um pad on the M9 straps.
+The 2% static drop per rail (12.6 mV at 0.63 V) is split 0.3% (1.9 mV) inside a partition and 1.7% (10.7 mV) from the
+bumps to the partition pins, because the drops of the two levels add. The block is estimated to draw 2 W/mm², about
+150 mW on 0.076 mm², or 240 mA per rail shared by about 50 bumps. The SRAM estimates are as below.
+
+==================  ======  =============  =========
+Macro               Count   Each           Total
+==================  ======  =============  =========
+fakeregfile_128x64  36      1.5 mW         54.0 mW
+fakeregfile_64x64   4       0.8 mW         3.2 mW
+==================  ======  =============  =========
+
+The 36 larger macros are the 32 banks and the four ingress FIFOs. If the top's 1.7% is missed, the bump pitch is the
+first thing to tighten. The measured drops will come from the power and IR checks of sign-off on each level.
+
+
+9 Timing Budgets
+================
+
+The budgets below are derived from the requirements and set the pipeline and the floorplan. Delays of cells and wires
+in them are planning estimates, which the first placed timing run of each level will replace.
+
+9.1 DFI capture
+---------------
+
+A DFI input may use the period less its input delay and setup uncertainty. In the full bin that is 666.7 - 435 - 20 =
+212 ps, and in the reduced bin 1,000 - 650 - 30 = 320 ps. The 212 ps cover the top's port buffer (about 30 ps), the
+wire across the port band, the partition's input buffer, the wire to the capture register under the pin and its setup,
+all with the 5% derate. The capture registers must sit within sign-off's bar of the mean clock arrival, because the
+budget counts from that mean.
+
+9.2 SRAM read and increment loop
+--------------------------------
+
+The macro's read takes 218 ps from rclk in its typical view, 240 ps with the 10% derate. With a short wire to the
+stage-6 register and its setup the read needs about 290 ps of the 646.7 ps that a full-bin cycle leaves after
+uncertainty. The address path from the stage-5 register needs about 130 ps, with the macro's 50 ps setup derated to 55
+ps.
+
+Stage 7 closes in one cycle of 646.7 ps. Its path runs from the write register or the read data register through the
+forwarding select, the sub-counter select, the 16-bit add of a 3-bit count, the compare with 2^15 and the credit flop,
+the subtract or saturate, and the word merge into the write register. That is about 14 levels of logic, some 420 ps
+with clock-to-output and setup adding about 70 ps, which leaves about 150 ps. The credit is read from the bank's own
+flop, because the queue's accept would add about nine levels and 90 um of wire each way.
+
+9.3 Command port
+----------------
+
+The command port has 45% of the period outside the block. Inside, the outputs and cmd_ready each have 666.7 - 300 - 20
+= 347 ps in the full bin and 1,000 - 450 - 30 = 520 ps in the reduced bin. The outputs come straight from the output
+register next to the south pins, through the top's port buffer. cmd_ready drives only the output register's load
+enable, the pop of the selected source and the round-robin pointer.
+
+9.4 AXI4-Lite
+-------------
+
+The AXI4-Lite port has 40% of 2,000 ps outside, so 2,000 - 800 - 60 = 1,140 ps inside, which no path of the port nears.
+
+9.5 Ports between the levels
+----------------------------
+
+The partition's constraints give ``mg_`` and ``wb_`` 50% of the period outside in each direction, which holds the 220 um
+wire of section 7.3 with its skew. Outputs come from registers next to the north pins, and inputs enter registers
+through at most the valid and ready gating. In the full bin ``ctl_`` and ``sts_`` cross between asynchronous clocks. Each
+such path is bounded by set_max_delay -ignore_clock_latency of one partition period with set_false_path -hold, because
+the data is a static level qualified by a synchronized ctl_start or sts_done. In the reduced bin these paths are
+ordinary clk_bd paths with 50% outside and no exception.
+
+9.6 Fixed-insertion check at the top
+------------------------------------
+
+Sign-off counts the top's port budgets from the islands' mean arrival, which may differ from the partition's by the
+60 ps that the padding allows. A 250 ps DFI path could then pass sign-off with 22 ps to spare and miss by 38 ps in the
+PHY's view. A project check therefore times the top's DFI and command ports again with the partition registers clocked
+exactly 380 ps after the ck_ch{n} pin in the full bin and 650 ps after the clk_bd pin in the reduced bin. Both checks
+must pass with the budgets above.
+
+
+10 Cell Use
+===========
+
+Cells are RVT where timing allows. LVT and SLVT cells are used only where timing repair needs them, and SLVT stays at
+most 32% of the cells of each level. A project check measures the share on each routed layout, and the run table will
+give it from the first routed run of each level.
+
+
+11 Scan
+=======
+
+Every functional register is a scan register (SDFHx1_ASAP7_75t_R and its sizes) except those listed below. The
+partition has 4 chains and the top 4, so the block has 20 (scan_in bits 4n+3:4n for partition n and 19:16 for the
+top). Chains are balanced by register count and stitched by location after the first global placement. Their lengths
+will be filled from the first scan insertion of each level.
+
+==========================  ===================  ===================================================================
+Registers                   Where                Reason
+==========================  ===================  ===================================================================
+nhe_reset_sync stages       Every reset domain   They need an asynchronous reset, and the kit has no scan register
+                                                 with one. Their reset must not move during shift
+nhe_clock_switch flops      Partitions, islands  They are clocked by ck_ch and clk_bd ahead of the test
+                                                 multiplexer, so scan_clk never reaches them
+==========================  ===================  ===================================================================
+
+In scan shift every clock root selects scan_clk and scan_en opens every bank clock gate, so the banks take random writes.
+The clear at START keeps them from reaching a count. The SRAMs are not tested by scan.
+
+
+12 Verification Plan
+====================
+
+12.1 Testbench
+--------------
+
+The self-checking bench instantiates nhe_top and drives only its ports. It runs in the simulator in two-state and in
+four-state, picks a run by +test and +seed, and ends each run with BENCH PASS or BENCH FAIL under a watchdog. Its
+runs are listed below. None has been run yet.
+
+=================  ====================================================================================================
+Run                Content
+=================  ====================================================================================================
+workload_full      Full bin, sustained random and hot-bin keys on all eight pseudo-channels, read bursts with the key
+                   qualifier low in mid-job, a key count of 4m - 1 with a known key after the column. Prints the
+                   throughput figure and gives the activity for power
+workload_reduced   The same in the reduced bin
+bin_change         Jobs alternating between the bins, switch assertions, ck_ch stopped after READY in the reduced bin,
+                   junk beats inside the 128-cycle window after START
+spill_stall        Hot bins with cmd_ready held low 0 to 20 cycles and long enough to fill the queues, four banks
+                   crossing 2^15 in one cycle with the queue full and with one entry free, bins sharing a word 1 to 3
+                   cycles apart, two back-to-back jobs of which only the first spills
+resets             Each reset alone and together at its minimum length, in mid-traffic, from a random start state,
+                   with its start swept across the cycles of a merge and a write-back transfer, after odd and even job
+                   counts, and an access in the first cycle after each reset ends
+axi_errors         Every SLVERR case, writes to job registers in mid-job, rst_cfg_n in mid-job in each bin
+abort              Each reset in each job phase, with partition 1 holding spills behind a slow cmd_ready. Checks the
+                   abort bounds, no command after ABORTED, and an exact next job
+lanes2, lanes3     Builds with KEY_LANES of 2 and 3. A paced stream is exact, an unpaced one sets OVERRUN with every
+                   bin at most its true value
+=================  ====================================================================================================
+
+12.2 Reference model and bench models
+-------------------------------------
+
+The reference model is a SystemVerilog package that the scoreboard calls. It hashes every key that a run sends, counts
+each job's histogram, and gives the expected DRAM tables and status. The bench's sequencer model feeds DFI beats with
+the key qualifier, paced to KEY_LANES, returns its own read bursts on the same port, takes commands with a programmable
+cmd_ready pattern and applies them in order to a model of the 64-bit DRAM bins. An AXI4-Lite master runs the register
+sequence, and a PHY clock model can stop ck_ch. After each job the scoreboard forms the histogram as Tomato-NHE
+Interface Specification, section 7 gives it, and compares it with the reference.
+
+12.3 Assertions
+---------------
+
+The bench checks the assertions below.
+
+- The switch rules of section 5.2, by a checker bound to nhe_clock_switch.
+- Command outputs stable while cmd_valid is high and cmd_ready low, and cmd_valid low while the channel is in reset.
+- AXI4-Lite handshake rules, and cfg_irq consistent with STATUS.DONE and IRQ_ENABLE.
+- ctl_bin_sel, ctl_home, ctl_hash_mult and ctl_key_count stable while ctl_start is high, by a checker bound to nhe_part.
+  This assertion backs the bounded paths of section 9.5.
+- No spill add before the last spill clear of a job, and no command after ABORTED.
+
+Besides the bench, the project's own checks run a scan shift simulation through every chain and a short four-state run
+in which no control output is unknown after reset, with SRAM models that start at X. Sign-off runs the bench on the RTL
+and the netlists, coverage and mutants, equivalence, crossings, timing, layout and power checks on each level.
+
+
+13 Decisions from the Protocol Models
+=====================================
+
+The protocol models and what they find are described in Tomato-NHE Protocol Models. The decisions they force will be
+entered here when the models have run.
