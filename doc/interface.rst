@@ -376,7 +376,7 @@ not specified and the bench must not check it.
      - Ignored, being the sequencer's own read data.
    * - Lanes past KEY_COUNT in the last beat
      - Ignored.
-   * - More than KEY_LANES beats in 4 cycles (KEY_LANES below 4)
+   * - More than KEY_LANES beats in any four consecutive cycles (KEY_LANES below 4)
      - A beat may be dropped with OVERRUN set, as section 5 gives.
 
 

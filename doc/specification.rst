@@ -115,8 +115,8 @@ The SRAM captures the read at the edge that ends stage 5 and writes at the edge 
 the pins therefore reaches its counter write nine edges later, inside the limit of ten cycles.
 
 With KEY_LANES below 4 the gearbox between stages 0 and 1 takes four-key beats and feeds KEY_LANES keys a cycle.
-Combining then works on the keys of one cycle. The gearbox holds two beats, which the sequencer's rate of KEY_LANES
-beats in 4 cycles never overfills. A beat that finds it full is dropped and sets the sticky overrun status.
+Combining then works on the keys of one cycle. The gearbox holds two beats, which a sequencer that sends at most KEY_LANES beats in any four consecutive
+cycles never overfills. A beat that finds it full is dropped and sets the sticky overrun status.
 
 3.2 Bank read-modify-write and forwarding
 -----------------------------------------
