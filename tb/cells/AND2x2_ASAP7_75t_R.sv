@@ -1,0 +1,14 @@
+// ============================================================================
+// AND2x2_ASAP7_75t_R.sv
+// Simulation model of the kit AND gate
+// ============================================================================
+
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
