@@ -1,0 +1,141 @@
+# ==============================================================================
+# nhe_top_reduced_bin.sdc : top level in the reduced bin
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set ck_ch_period   666.667
+set clk_bd_period  1000.0
+set clk_cfg_period 2000.0
+set channels       {0 1 2 3}
+
+# The channel clocks are kept because each island switch's A side runs on
+# its channel clock until the switch to clk_bd is done. No tree carries them
+# in this mode.
+foreach n $channels {
+    create_clock -name ck_ch$n -period $ck_ch_period [get_ports ck_ch$n]
+    set_clock_uncertainty -setup 20 [get_clocks ck_ch$n]
+}
+
+# clk_cfg rises with every second clk_bd edge, so both are defined on their
+# ports from time zero and the paths between them are timed.
+create_clock -name clk_bd  -period $clk_bd_period  [get_ports clk_bd]
+create_clock -name clk_cfg -period $clk_cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 30 [get_clocks clk_bd]
+set_clock_uncertainty -setup 60 [get_clocks clk_cfg]
+
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Test mode is off, so every test clock mux passes its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+# Shift is off, so every register and clock gate follows its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# The scan inputs reach only the chain heads' scan inputs, which scan_en low
+# deselects, so they are held low and carry no functional path.
+set_case_analysis 0 [get_ports scan_in*]
+# The tester holds scan_clk low outside scan shift. The partitions' views
+# keep their scan_clk arcs, whose clock pins then carry a constant.
+set_case_analysis 0 [get_ports scan_clk]
+
+foreach n $channels {
+    # Island clock switch: the ck_ch gate is held off while clk_bd is
+    # selected, so the island tree carries clk_bd alone.
+    set_case_analysis 0 [get_pins u_island$n.u_clock_switch.u_gate_a/ENA]
+
+    # Partition view: the partition's own switch selects clk_bd, so the
+    # view's arcs from its ck_ch pin do not occur in this mode.
+    set_disable_timing -from ck_ch [get_cells u_part$n]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The FIFO SRAMs have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# ------------------------------------------------------------------------------
+# Drive and load
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Channel ports on clk_bd
+# ------------------------------------------------------------------------------
+# Every channel runs on clk_bd, so the budgets count from the mean arrival at
+# the clk_bd registers, islands included.
+source /opt/signoff/sdc.tcl
+set clk_bd_at [at_mean_arrival clk_bd]
+set dfi_delay 650.0
+set cmd_delay [expr {0.45 * $clk_bd_period}]
+
+foreach n $channels {
+    set cmd_outputs [get_ports "cmd${n}_valid cmd${n}_write cmd${n}_addr* cmd${n}_data*"]
+
+    set_input_delay  {*}$clk_bd_at -max $dfi_delay [get_ports dfi${n}_*]
+    set_input_delay  {*}$clk_bd_at -min 0          [get_ports dfi${n}_*]
+    set_input_delay  {*}$clk_bd_at -max $cmd_delay [get_ports cmd${n}_ready]
+    set_input_delay  {*}$clk_bd_at -min 0          [get_ports cmd${n}_ready]
+    set_output_delay {*}$clk_bd_at -max $cmd_delay $cmd_outputs
+    set_output_delay {*}$clk_bd_at -min 0          $cmd_outputs
+}
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite port on clk_cfg
+# ------------------------------------------------------------------------------
+set clk_cfg_at [at_mean_arrival clk_cfg]
+set cfg_delay  [expr {0.40 * $clk_cfg_period}]
+
+set_input_delay  {*}$clk_cfg_at -max $cfg_delay [get_ports cfg_* -filter "direction == input"]
+set_input_delay  {*}$clk_cfg_at -min 0          [get_ports cfg_* -filter "direction == input"]
+set_output_delay {*}$clk_cfg_at -max $cfg_delay [get_ports cfg_* -filter "direction == output"]
+set_output_delay {*}$clk_cfg_at -min 0          [get_ports cfg_* -filter "direction == output"]
+
+# ------------------------------------------------------------------------------
+# Asynchronous ports
+# ------------------------------------------------------------------------------
+set async_delay $ck_ch_period
+
+# Every raw reset is asserted asynchronously and released through a reset
+# synchronizer in each domain that it resets.
+set_max_delay $async_delay -ignore_clock_latency -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
+# The raw resets carry no removal relation to any clock.
+set_false_path -hold -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
+
+# The scan outputs are sampled only in scan shift. In this mode they carry
+# the last register of each chain to a pin that nothing samples.
+set_max_delay $async_delay -ignore_clock_latency -to [get_ports scan_out*]
+# The scan outputs carry no hold relation in this mode.
+set_false_path -hold -to [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Island switch crossings
+# ------------------------------------------------------------------------------
+# Only the island switches' A sides stay on the channel clocks. They pass
+# their enables to the B sides through two-flop synchronizers, and their
+# status reaches the job controller's synchronizer, so these paths are
+# bounded to one ck_ch period.
+foreach n $channels {
+    # Channel clock to clk_bd: switch handshake and switch-done status.
+    set_max_delay $ck_ch_period -ignore_clock_latency -from [get_clocks ck_ch$n] -to [get_clocks clk_bd]
+    # clk_bd to channel clock: switch handshake.
+    set_max_delay $ck_ch_period -ignore_clock_latency -from [get_clocks clk_bd] -to [get_clocks ck_ch$n]
+    # The synchronizers carry no hold relation from a channel clock.
+    set_false_path -hold -from [get_clocks ck_ch$n] -to [get_clocks clk_bd]
+    # The synchronizers carry no hold relation from clk_bd.
+    set_false_path -hold -from [get_clocks clk_bd] -to [get_clocks ck_ch$n]
+}

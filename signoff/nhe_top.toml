@@ -1,0 +1,498 @@
+# ==============================================================================
+# nhe_top.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/nhe_top.limits.toml"
+design  = "design.json"
+
+# clk_cfg rises with every second clk_bd edge, and paths between them are
+# timed.
+related_clocks = [["clk_bd", "clk_cfg"]]
+
+[files]
+synth = "build/nhe_top/synth/nhe_top.v"
+def   = "build/nhe_top/final/nhe_top.def"
+gds   = "build/nhe_top/final/nhe_top.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "full_bin"
+sdc  = ["constraints/nhe_top_full_bin.sdc"]
+
+[[mode]]
+name = "reduced_bin"
+sdc  = ["constraints/nhe_top_reduced_bin.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/nhe_top_scan_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clocks outside the specification's modes
+# ------------------------------------------------------------------------------
+# The channel clocks run the island switches' A sides in the reduced bin
+# until each switch is done, and the channel clocks and clk_bd run every
+# switch's registers during scan shift. They keep their functional periods
+# and uncertainties there.
+[[timing.clock]]
+name           = "ck_ch*"
+modes          = ["reduced_bin", "scan_shift"]
+period_ns      = 0.6667
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = "clk_bd"
+modes          = ["scan_shift"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Scan shift: every register around the block shifts on scan_clk, so every
+# data port takes half the scan period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The kit's register files have one typical Liberty view, which every corner
+# uses with the 10% derate in each mode's constraints.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+# The channel partition, hardened once and placed four times.
+[[macro]]
+name = "nhe_part"
+lef  = "build/nhe_part/views/nhe_part.lef"
+gds  = "build/nhe_part/final/nhe_part.gds"
+lib  = { slow = "build/nhe_part/views/nhe_part_SS.lib", typical = "build/nhe_part/views/nhe_part_TT.lib", fast = "build/nhe_part/views/nhe_part_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# Reset-status synchronizers: START sees each domain's raw reset through
+# them, in the clk_bd and clk_cfg domains.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_bd_n", "rst_ch*_n"]
+to     = ["u_job.u_channel_reset_sync.*", "u_axi.u_reset_sync.*"]
+reason = "raw resets sampled as status by two-flop synchronizers for the START check"
+
+# Raw resets and the FIFO flush: asserted asynchronously, released through
+# a two-flop reset synchronizer in each domain. The flush joins the channel
+# reset of both FIFOs of a channel.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
+to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*", "u_island*.u_clock_switch.enable_*"]
+modes  = ["full_bin", "reduced_bin"]
+reason = "each raw reset and the flush reach only reset synchronizers and the clock switch's asynchronously cleared side"
+
+# In shift the reset synchronizers run on scan_clk and stay out of the
+# chains, with no bypass, so the functional scheme holds there too.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
+to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*", "u_island*.u_clock_switch.enable_*"]
+modes  = ["scan_shift"]
+reason = "the reset synchronizers have no test bypass and are not scan registers"
+
+# Island clock switches: each side takes the other side's enable through
+# its own two-flop synchronizer. The job's bin select and the raw channel
+# reset gate the request.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_island*.u_clock_switch.enable_*"]
+to       = ["u_island*.u_clock_switch.enable_*"]
+gated_by = ["u_job.ctl_bin_sel*", "rst_ch*_n", "rst_bd_n"]
+reason   = "glitch-free switch handshake between ck_ch and clk_bd"
+
+# The bin select changes only between jobs.
+[[crossing]]
+scheme = "static"
+from   = ["u_job.ctl_bin_sel*"]
+reason = "the job controller moves the bin select only while every partition is idle, then waits for every switch-done status"
+
+# FIFO pointers: Gray-coded, through two-flop synchronizers on the far side.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_island*.u_ingress.wr_gray*", "u_island*.u_ingress.rd_gray*", "u_island*.u_egress.wr_gray*", "u_island*.u_egress.rd_gray*"]
+to     = ["u_island*.u_ingress.u_*_pointer_sync.*", "u_island*.u_egress.u_*_pointer_sync.*"]
+reason = "Gray-coded FIFO pointers, with the data in the SRAM read only behind the synchronized write pointer"
+
+# Partition and island statuses, including the switch-done statuses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_part*", "u_island*.u_clock_switch.enable_*"]
+to     = ["u_job.u_status_sync.*"]
+reason = "partition status levels and switch-done statuses taken by a two-flop synchronizer in the clk_bd domain"
+
+# Job levels into the partitions: their synchronizers and job registers
+# are inside the partition.
+[[crossing]]
+scheme = "other"
+from   = ["u_job.ctl_start*", "u_job.ctl_abort*", "u_job.ctl_home*", "u_job.ctl_hash_mult*", "u_job.ctl_key_count*"]
+reason = "ctl_start and ctl_abort enter two-flop synchronizers inside each partition, and the job values are sampled there on the synchronized start, which the partition's own sign-off judges"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains during layout, and the top's scan_out bits are tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# VDD and VSS bumps on a 40 um grid per rail, each fed as the points of a
+# 16 um pad on the M9 straps under it. The block below is written from the
+# top's DEF: python3 checks/bump_sources.py DEF --write signoff/nhe_top.toml
+# BEGIN bump sources: generated by checks/bump_sources.py, do not edit
+[power]
+sources.VDD = [
+    ["M9", 26.064, 14.000],
+    ["M9", 26.064, 18.000],
+    ["M9", 26.064, 22.000],
+    ["M9", 26.064, 26.000],
+    ["M9", 66.064, 14.000],
+    ["M9", 66.064, 18.000],
+    ["M9", 66.064, 22.000],
+    ["M9", 66.064, 26.000],
+    ["M9", 106.064, 14.000],
+    ["M9", 106.064, 18.000],
+    ["M9", 106.064, 22.000],
+    ["M9", 106.064, 26.000],
+    ["M9", 146.064, 14.000],
+    ["M9", 146.064, 18.000],
+    ["M9", 146.064, 22.000],
+    ["M9", 146.064, 26.000],
+    ["M9", 186.064, 14.000],
+    ["M9", 186.064, 18.000],
+    ["M9", 186.064, 22.000],
+    ["M9", 186.064, 26.000],
+    ["M9", 226.064, 14.000],
+    ["M9", 226.064, 18.000],
+    ["M9", 226.064, 22.000],
+    ["M9", 226.064, 26.000],
+    ["M9", 266.064, 14.000],
+    ["M9", 266.064, 18.000],
+    ["M9", 266.064, 22.000],
+    ["M9", 266.064, 26.000],
+    ["M9", 306.064, 14.000],
+    ["M9", 306.064, 18.000],
+    ["M9", 306.064, 22.000],
+    ["M9", 306.064, 26.000],
+    ["M9", 346.064, 14.000],
+    ["M9", 346.064, 18.000],
+    ["M9", 346.064, 22.000],
+    ["M9", 346.064, 26.000],
+    ["M9", 386.064, 14.000],
+    ["M9", 386.064, 18.000],
+    ["M9", 386.064, 22.000],
+    ["M9", 386.064, 26.000],
+    ["M9", 426.064, 14.000],
+    ["M9", 426.064, 18.000],
+    ["M9", 426.064, 22.000],
+    ["M9", 426.064, 26.000],
+    ["M9", 466.064, 14.000],
+    ["M9", 466.064, 18.000],
+    ["M9", 466.064, 22.000],
+    ["M9", 466.064, 26.000],
+    ["M9", 26.064, 54.000],
+    ["M9", 26.064, 58.000],
+    ["M9", 26.064, 62.000],
+    ["M9", 26.064, 66.000],
+    ["M9", 66.064, 54.000],
+    ["M9", 66.064, 58.000],
+    ["M9", 66.064, 62.000],
+    ["M9", 66.064, 66.000],
+    ["M9", 106.064, 54.000],
+    ["M9", 106.064, 58.000],
+    ["M9", 106.064, 62.000],
+    ["M9", 106.064, 66.000],
+    ["M9", 146.064, 54.000],
+    ["M9", 146.064, 58.000],
+    ["M9", 146.064, 62.000],
+    ["M9", 146.064, 66.000],
+    ["M9", 186.064, 54.000],
+    ["M9", 186.064, 58.000],
+    ["M9", 186.064, 62.000],
+    ["M9", 186.064, 66.000],
+    ["M9", 226.064, 54.000],
+    ["M9", 226.064, 58.000],
+    ["M9", 226.064, 62.000],
+    ["M9", 226.064, 66.000],
+    ["M9", 266.064, 54.000],
+    ["M9", 266.064, 58.000],
+    ["M9", 266.064, 62.000],
+    ["M9", 266.064, 66.000],
+    ["M9", 306.064, 54.000],
+    ["M9", 306.064, 58.000],
+    ["M9", 306.064, 62.000],
+    ["M9", 306.064, 66.000],
+    ["M9", 346.064, 54.000],
+    ["M9", 346.064, 58.000],
+    ["M9", 346.064, 62.000],
+    ["M9", 346.064, 66.000],
+    ["M9", 386.064, 54.000],
+    ["M9", 386.064, 58.000],
+    ["M9", 386.064, 62.000],
+    ["M9", 386.064, 66.000],
+    ["M9", 426.064, 54.000],
+    ["M9", 426.064, 58.000],
+    ["M9", 426.064, 62.000],
+    ["M9", 426.064, 66.000],
+    ["M9", 466.064, 54.000],
+    ["M9", 466.064, 58.000],
+    ["M9", 466.064, 62.000],
+    ["M9", 466.064, 66.000],
+    ["M9", 26.064, 94.000],
+    ["M9", 26.064, 98.000],
+    ["M9", 26.064, 102.000],
+    ["M9", 26.064, 106.000],
+    ["M9", 66.064, 94.000],
+    ["M9", 66.064, 98.000],
+    ["M9", 66.064, 102.000],
+    ["M9", 66.064, 106.000],
+    ["M9", 106.064, 94.000],
+    ["M9", 106.064, 98.000],
+    ["M9", 106.064, 102.000],
+    ["M9", 106.064, 106.000],
+    ["M9", 146.064, 94.000],
+    ["M9", 146.064, 98.000],
+    ["M9", 146.064, 102.000],
+    ["M9", 146.064, 106.000],
+    ["M9", 186.064, 94.000],
+    ["M9", 186.064, 98.000],
+    ["M9", 186.064, 102.000],
+    ["M9", 186.064, 106.000],
+    ["M9", 226.064, 94.000],
+    ["M9", 226.064, 98.000],
+    ["M9", 226.064, 102.000],
+    ["M9", 226.064, 106.000],
+    ["M9", 266.064, 94.000],
+    ["M9", 266.064, 98.000],
+    ["M9", 266.064, 102.000],
+    ["M9", 266.064, 106.000],
+    ["M9", 306.064, 94.000],
+    ["M9", 306.064, 98.000],
+    ["M9", 306.064, 102.000],
+    ["M9", 306.064, 106.000],
+    ["M9", 346.064, 94.000],
+    ["M9", 346.064, 98.000],
+    ["M9", 346.064, 102.000],
+    ["M9", 346.064, 106.000],
+    ["M9", 386.064, 94.000],
+    ["M9", 386.064, 98.000],
+    ["M9", 386.064, 102.000],
+    ["M9", 386.064, 106.000],
+    ["M9", 426.064, 94.000],
+    ["M9", 426.064, 98.000],
+    ["M9", 426.064, 102.000],
+    ["M9", 426.064, 106.000],
+    ["M9", 466.064, 94.000],
+    ["M9", 466.064, 98.000],
+    ["M9", 466.064, 102.000],
+    ["M9", 466.064, 106.000],
+    ["M9", 26.064, 134.000],
+    ["M9", 26.064, 138.000],
+    ["M9", 26.064, 142.000],
+    ["M9", 26.064, 146.000],
+    ["M9", 66.064, 134.000],
+    ["M9", 66.064, 138.000],
+    ["M9", 66.064, 142.000],
+    ["M9", 66.064, 146.000],
+    ["M9", 106.064, 134.000],
+    ["M9", 106.064, 138.000],
+    ["M9", 106.064, 142.000],
+    ["M9", 106.064, 146.000],
+    ["M9", 146.064, 134.000],
+    ["M9", 146.064, 138.000],
+    ["M9", 146.064, 142.000],
+    ["M9", 146.064, 146.000],
+    ["M9", 186.064, 134.000],
+    ["M9", 186.064, 138.000],
+    ["M9", 186.064, 142.000],
+    ["M9", 186.064, 146.000],
+    ["M9", 226.064, 134.000],
+    ["M9", 226.064, 138.000],
+    ["M9", 226.064, 142.000],
+    ["M9", 226.064, 146.000],
+    ["M9", 266.064, 134.000],
+    ["M9", 266.064, 138.000],
+    ["M9", 266.064, 142.000],
+    ["M9", 266.064, 146.000],
+    ["M9", 306.064, 134.000],
+    ["M9", 306.064, 138.000],
+    ["M9", 306.064, 142.000],
+    ["M9", 306.064, 146.000],
+    ["M9", 346.064, 134.000],
+    ["M9", 346.064, 138.000],
+    ["M9", 346.064, 142.000],
+    ["M9", 346.064, 146.000],
+    ["M9", 386.064, 134.000],
+    ["M9", 386.064, 138.000],
+    ["M9", 386.064, 142.000],
+    ["M9", 386.064, 146.000],
+    ["M9", 426.064, 134.000],
+    ["M9", 426.064, 138.000],
+    ["M9", 426.064, 142.000],
+    ["M9", 426.064, 146.000],
+    ["M9", 466.064, 134.000],
+    ["M9", 466.064, 138.000],
+    ["M9", 466.064, 142.000],
+    ["M9", 466.064, 146.000],
+]
+sources.VSS = [
+    ["M9", 42.864, 34.000],
+    ["M9", 42.864, 38.000],
+    ["M9", 42.864, 42.000],
+    ["M9", 42.864, 46.000],
+    ["M9", 82.864, 34.000],
+    ["M9", 82.864, 38.000],
+    ["M9", 82.864, 42.000],
+    ["M9", 82.864, 46.000],
+    ["M9", 122.864, 34.000],
+    ["M9", 122.864, 38.000],
+    ["M9", 122.864, 42.000],
+    ["M9", 122.864, 46.000],
+    ["M9", 162.864, 34.000],
+    ["M9", 162.864, 38.000],
+    ["M9", 162.864, 42.000],
+    ["M9", 162.864, 46.000],
+    ["M9", 202.864, 34.000],
+    ["M9", 202.864, 38.000],
+    ["M9", 202.864, 42.000],
+    ["M9", 202.864, 46.000],
+    ["M9", 242.864, 34.000],
+    ["M9", 242.864, 38.000],
+    ["M9", 242.864, 42.000],
+    ["M9", 242.864, 46.000],
+    ["M9", 282.864, 34.000],
+    ["M9", 282.864, 38.000],
+    ["M9", 282.864, 42.000],
+    ["M9", 282.864, 46.000],
+    ["M9", 322.864, 34.000],
+    ["M9", 322.864, 38.000],
+    ["M9", 322.864, 42.000],
+    ["M9", 322.864, 46.000],
+    ["M9", 362.864, 34.000],
+    ["M9", 362.864, 38.000],
+    ["M9", 362.864, 42.000],
+    ["M9", 362.864, 46.000],
+    ["M9", 402.864, 34.000],
+    ["M9", 402.864, 38.000],
+    ["M9", 402.864, 42.000],
+    ["M9", 402.864, 46.000],
+    ["M9", 442.864, 34.000],
+    ["M9", 442.864, 38.000],
+    ["M9", 442.864, 42.000],
+    ["M9", 442.864, 46.000],
+    ["M9", 42.864, 74.000],
+    ["M9", 42.864, 78.000],
+    ["M9", 42.864, 82.000],
+    ["M9", 42.864, 86.000],
+    ["M9", 82.864, 74.000],
+    ["M9", 82.864, 78.000],
+    ["M9", 82.864, 82.000],
+    ["M9", 82.864, 86.000],
+    ["M9", 122.864, 74.000],
+    ["M9", 122.864, 78.000],
+    ["M9", 122.864, 82.000],
+    ["M9", 122.864, 86.000],
+    ["M9", 162.864, 74.000],
+    ["M9", 162.864, 78.000],
+    ["M9", 162.864, 82.000],
+    ["M9", 162.864, 86.000],
+    ["M9", 202.864, 74.000],
+    ["M9", 202.864, 78.000],
+    ["M9", 202.864, 82.000],
+    ["M9", 202.864, 86.000],
+    ["M9", 242.864, 74.000],
+    ["M9", 242.864, 78.000],
+    ["M9", 242.864, 82.000],
+    ["M9", 242.864, 86.000],
+    ["M9", 282.864, 74.000],
+    ["M9", 282.864, 78.000],
+    ["M9", 282.864, 82.000],
+    ["M9", 282.864, 86.000],
+    ["M9", 322.864, 74.000],
+    ["M9", 322.864, 78.000],
+    ["M9", 322.864, 82.000],
+    ["M9", 322.864, 86.000],
+    ["M9", 362.864, 74.000],
+    ["M9", 362.864, 78.000],
+    ["M9", 362.864, 82.000],
+    ["M9", 362.864, 86.000],
+    ["M9", 402.864, 74.000],
+    ["M9", 402.864, 78.000],
+    ["M9", 402.864, 82.000],
+    ["M9", 402.864, 86.000],
+    ["M9", 442.864, 74.000],
+    ["M9", 442.864, 78.000],
+    ["M9", 442.864, 82.000],
+    ["M9", 442.864, 86.000],
+    ["M9", 42.864, 114.000],
+    ["M9", 42.864, 118.000],
+    ["M9", 42.864, 122.000],
+    ["M9", 42.864, 126.000],
+    ["M9", 82.864, 114.000],
+    ["M9", 82.864, 118.000],
+    ["M9", 82.864, 122.000],
+    ["M9", 82.864, 126.000],
+    ["M9", 122.864, 114.000],
+    ["M9", 122.864, 118.000],
+    ["M9", 122.864, 122.000],
+    ["M9", 122.864, 126.000],
+    ["M9", 162.864, 114.000],
+    ["M9", 162.864, 118.000],
+    ["M9", 162.864, 122.000],
+    ["M9", 162.864, 126.000],
+    ["M9", 202.864, 114.000],
+    ["M9", 202.864, 118.000],
+    ["M9", 202.864, 122.000],
+    ["M9", 202.864, 126.000],
+    ["M9", 242.864, 114.000],
+    ["M9", 242.864, 118.000],
+    ["M9", 242.864, 122.000],
+    ["M9", 242.864, 126.000],
+    ["M9", 282.864, 114.000],
+    ["M9", 282.864, 118.000],
+    ["M9", 282.864, 122.000],
+    ["M9", 282.864, 126.000],
+    ["M9", 322.864, 114.000],
+    ["M9", 322.864, 118.000],
+    ["M9", 322.864, 122.000],
+    ["M9", 322.864, 126.000],
+    ["M9", 362.864, 114.000],
+    ["M9", 362.864, 118.000],
+    ["M9", 362.864, 122.000],
+    ["M9", 362.864, 126.000],
+    ["M9", 402.864, 114.000],
+    ["M9", 402.864, 118.000],
+    ["M9", 402.864, 122.000],
+    ["M9", 402.864, 126.000],
+    ["M9", 442.864, 114.000],
+    ["M9", 442.864, 118.000],
+    ["M9", 442.864, 122.000],
+    ["M9", 442.864, 126.000],
+]
+# END bump sources
