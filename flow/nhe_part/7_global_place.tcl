@@ -1,0 +1,8 @@
+# ==============================================================================
+# 7_global_place.tcl : global placement and scan stitching
+# ==============================================================================
+
+source flow/nhe_part/settings.tcl
+set_thread_count $threads
+
+source flow/common/global_place.tcl

@@ -1,0 +1,21 @@
+# ==============================================================================
+# picture.tcl : image of the placed partition
+# ==============================================================================
+
+source flow/nhe_part/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $build_dir/9_detail_place.def
+
+# Rails and nets hide the cells, so only cells, macros and pins are drawn.
+save_image -width $picture_width \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    $build_dir/nhe_part_placed.png

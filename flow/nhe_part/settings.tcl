@@ -1,0 +1,156 @@
+# ==============================================================================
+# settings.tcl : partition layout settings by stage
+# ==============================================================================
+
+source flow/kit.tcl
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+set level        nhe_part
+set build_dir    build/nhe_part
+set netlist      $build_dir/synth/nhe_part.v
+set threads      8
+
+set stage_libs   [concat [kit_libs SS] $macro_libs]
+
+set flow_sdc     constraints/nhe_part_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is sized so that cells (scan flops counted at their scan twin's
+# area), taps and macros fill 63% of it. Its height is fixed by the bank
+# column, and the width follows.
+set utilization      63.0
+set core_height      138.24
+set core_margin_x    1.08
+set core_margin_y    2.16
+set die_grid_x       0.432
+set die_grid_y       2.16
+
+# ------------------------------------------------------------------------------
+# Scan flop swap
+# ------------------------------------------------------------------------------
+# The clock switch keeps its plain flops; reset synchronizers have
+# asynchronous flops, which have no scan twin.
+set scan_flop_pattern  {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_exclude       {u_clock_switch.*}
+set scan_enable_port   scan_en
+set scan_chains {
+    {scan_in[0] scan_out[0]}
+    {scan_in[1] scan_out[1]}
+    {scan_in[2] scan_out[2]}
+    {scan_in[3] scan_out[3]}
+}
+set scan_end_avoid     {*sync.stage\[0\]*}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Banks stand upright in a column on each slice's outer edge with their pins
+# facing the slice's logic: slice 0 on the west edge mirrored (MY), slice 1
+# on the east edge as drawn (R0). A pitch of 34.56 um keeps every macro on
+# the row grid (0.27 um) and on the M4 track grid (0.048 um).
+set bank_master        fakeregfile_128x64
+set bank_pitch         34.56
+set bank_columns {
+    {{g_slice\[0\]\.} west MY}
+    {{g_slice\[1\]\.} east R0}
+}
+set macro_halo         2.0
+
+# The clock root (switch gates, join and test clock mux) is fixed at the
+# middle of the core, so that the one tree for both functional modes grows
+# from the centre and not from whichever pin pulls hardest.
+set clock_root_cells {
+    u_clock_switch.u_gate_a
+    u_clock_switch.u_gate_b
+    u_clock_switch.u_join
+    u_test_clock_mux.u_select_inv
+    u_test_clock_mux.u_mux
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_halo_x         $macro_halo
+set tap_halo_y         $macro_halo
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.54
+set strap_layer        M5
+set strap_width        0.12
+set strap_spacing      0.072
+set strap_pitch        2.976
+set strap_offset       1.5
+set supply_pin_layer   M5
+set ring_width         0.12
+set ring_spacing       0.072
+set ring_offset        0.084
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# South: DFI of each slice under its own half, the command port and the
+# channel clock in the middle. North: streams to the top, job control,
+# status and scan, and the two inputs that come from the top's strip: clk_bd
+# from its tree, and rst_ch_n, which the top forms from the channel reset
+# and rst_bd_n.
+set pin_layer_h        M4
+set pin_layer_v        M5
+set pin_middle_width   24.0
+set south_slice0_pins  {dfi_rddata_p0* dfi_rddata_valid_p0 dfi_rddata_key_p0}
+set south_slice1_pins  {dfi_rddata_p1* dfi_rddata_valid_p1 dfi_rddata_key_p1}
+set south_middle_pins  {cmd_* ck_ch}
+set north_pins         {mg_* wb_* ctl_* sts_* scan_* clk_bd rst_ch_n}
+
+# The pin registers of each slice's DFI capture are held in a band along
+# the south edge, under that slice's pins, so that the little that the DFI
+# budget leaves inside the partition is not spent on wire.
+set capture_band_height 8.64
+set capture_fences {
+    {{^g_slice\[0\]\.u_slice\.u_capture\.pin_} slice0}
+    {{^g_slice\[1\]\.u_slice\.u_capture\.pin_} slice1}
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set min_route_layer    M2
+set max_route_layer    M5
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+set place_density      0.70
+set place_seed         1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set hand_cell_patterns {
+    u_clock_switch.u_*
+    u_test_clock_mux.u_*
+    u_reset_and.u_*
+    *u_clock_gate.u_*
+}
+set tie_separation     0.5
+set slew_margin        10
+set cap_margin         10
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+set picture_width      600
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# Written from the placed database until the routed one exists. The view
+# constraints define every clock without mode case analysis.
+set view_stage         9_detail_place
+set views_sdc          constraints/nhe_part_views.sdc

@@ -1,0 +1,151 @@
+# ==============================================================================
+# settings.tcl : top-level layout settings by stage
+# ==============================================================================
+
+source flow/kit.tcl
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+set level        nhe_top
+set build_dir    build/nhe_top
+set netlist      $build_dir/synth/nhe_top.v
+set threads      4
+
+# The partition enters as its abstract and its slow timing view.
+set part_master  nhe_part
+set part_lef     build/nhe_part/views/nhe_part.lef
+set part_lib     build/nhe_part/views/nhe_part_SS.lib
+set stage_libs   [concat [kit_libs SS] $macro_libs [list $part_lib]]
+
+set flow_sdc     constraints/nhe_top_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# From south to north: a row band for the port buffers, the four partitions
+# in a row with 6 um channels and a FIFO column region at each end, then the
+# strip. The strip's height follows from 62% utilization over the strip and
+# the two column regions, with scan flops counted at their scan twin's area.
+set utilization      62.0
+set port_band        2.16
+set channel_width    6.048
+set column_width     17.28
+set core_margin_x    0.864
+set core_margin_top  2.16
+set strip_grid       0.27
+set part_instances   {u_part0 u_part1 u_part2 u_part3}
+set port_band_group  port_band
+
+# ------------------------------------------------------------------------------
+# Scan flop swap
+# ------------------------------------------------------------------------------
+# The island clock switches keep their plain flops; reset synchronizers have
+# asynchronous flops, which have no scan twin. Partitions hold their own.
+set scan_flop_pattern  {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_exclude       {u_island?.u_clock_switch.*}
+set scan_enable_port   scan_en
+set scan_chains {
+    {scan_in[16] scan_out[16]}
+    {scan_in[17] scan_out[17]}
+    {scan_in[18] scan_out[18]}
+    {scan_in[19] scan_out[19]}
+}
+set scan_end_avoid     {*sync.stage\[0\]*}
+
+# ------------------------------------------------------------------------------
+# FIFO columns
+# ------------------------------------------------------------------------------
+# Each column holds two channels' FIFOs, stacked from the north end of the
+# partition row down: the higher channel first, ingress above egress. Pins
+# face the column's island logic: MY in the west, R0 in the east.
+set fifo_columns {
+    {west MY {u_island1.u_ingress u_island1.u_egress u_island0.u_ingress u_island0.u_egress}}
+    {east R0 {u_island2.u_ingress u_island2.u_egress u_island3.u_ingress u_island3.u_egress}}
+}
+set fifo_masters       {fakeregfile_128x64 fakeregfile_64x64}
+set macro_halo         2.0
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+# Rows are made only where top cells may go, so taps need no halo.
+set tap_halo_x         0
+set tap_halo_y         0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Rails and M5 straps serve the top's own rows; M6 straps cross the
+# partitions and land on their M5 supply pins; M7 to M9 carry the bump feed.
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set m7_width           0.544
+set m7_spacing         0.544
+set m7_pitch           10.8
+set m7_offset          1.0
+set m8_width           1.6
+set m8_spacing         1.6
+set m8_pitch           20.0
+set m8_offset          2.0
+set m9_width           1.6
+set m9_spacing         1.6
+set m9_pitch           20.0
+set m9_offset          2.0
+set m6_m7_cut_pitch    0.078
+set m8_m9_cut_pitch    0.114
+
+# The kit gives M8 and M9 no resistance; these are its extraction rules'.
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+set supply_pin_layer   M9
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Channel ports stand right under the partition pin that they feed, on the
+# same layer. The north edge takes AXI4-Lite, base-die clocks and resets and
+# the scan ports.
+set pin_layer_h        M4
+set pin_layer_v        M5
+set north_pins         {cfg_* clk_bd clk_cfg rst_bd_n rst_cfg_n scan_*}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set min_route_layer    M2
+set max_route_layer    M7
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+set place_density      0.70
+set place_seed         1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set tie_separation     0.5
+set slew_margin        10
+set cap_margin         10
+set hand_cell_patterns {
+    u_clk_bd_mux.u_*
+    u_clk_cfg_mux.u_*
+    u_channel_reset?.u_*
+    u_island?.u_clock_switch.u_*
+    u_island?.u_test_clock_mux.u_*
+    u_island?.u_flush_and.u_*
+}
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+set picture_width      1200
