@@ -139,6 +139,7 @@ module nhe_pc_slice
   logic [BANKS-1:0][BIN_WIDTH-1:0] spill_bin;
   logic [BANKS-1:0]                lost_event;
   logic [BANKS-1:0]                bank_busy;
+  logic                            queue_lost_event;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     nhe_bank u_bank (
@@ -179,7 +180,8 @@ module nhe_pc_slice
     .head_bin     (head_bin),
     .head_count   (head_count),
     .pop          (pop),
-    .empty        (queue_empty)
+    .empty        (queue_empty),
+    .lost_event   (queue_lost_event)
   );
 
   // --------------------------------------------------------------------------
@@ -198,7 +200,7 @@ module nhe_pc_slice
       lost    <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      lost    <= lost | (|lost_event);
+      lost    <= lost | (|lost_event) | queue_lost_event;
       overrun <= overrun | overrun_event;
     end
   end
