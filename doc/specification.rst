@@ -153,8 +153,9 @@ without a credit, it writes n limited to 65,535 and offers again at the bin's ne
 counter that would pass 65,535 saturates and sets the pseudo-channel's sticky lost status.
 
 The accept is kept out of the one-cycle increment loop by the credit. Each bank holds one credit flop. The queue grants
-a credit to a bank without one only while its free entries outnumber the credits held plus the offers in flight, and
-the grant is registered. An offer made with a credit is always taken, and stage 7 reads only the bank's own flop.
+a credit to a bank that has neither a credit nor a grant pending, and only while its free entries outnumber the
+credits held, the grants registered or made in the same cycle, and every offer not yet applied to an entry (the queue
+applies an offer two cycles after it arrives). The grant is registered. An offer made with a credit is always taken, and stage 7 reads only the bank's own flop.
 
 Up to four banks can offer in one cycle. An offer whose bin matches a queued entry adds one to that entry's count, and
 offers of one bin in one cycle join one entry. Other bins open new entries in bank order. Entries leave in the order
@@ -217,8 +218,9 @@ home channel, its 512 result writes have been issued.
 
 A reset of rst_bd_n or of any rst_ch{n}_n during a job aborts it. nhe_job_ctl sees each reset through a synchronizer and
 raises ctl_abort to every partition. A partition that sees ctl_abort stops intake, merge and write-back, lets the
-command port finish the command it presents, flushes its spill queues, waits for its pipelines to empty and raises
-sts_done as the acknowledge. nhe_job_ctl waits for the acknowledge of every partition not in reset and for the end of
+command port finish the command it presents, and holds its spill queues in flush from the abort until the
+acknowledge, so that an offer made late with a fresh credit is dropped too. It raises sts_done as the acknowledge once
+its pipelines are empty, no offer is in flight, the queues are empty and no command is presented. nhe_job_ctl waits for the acknowledge of every partition not in reset and for the end of
 every reset. It then flushes nhe_sum and all eight FIFOs, sets ABORTED and DONE, and lowers ctl_start and ctl_abort.
 Because the flush waits for the acknowledges, a merge word sent before the abort can no longer enter a FIFO after it.
 The bounds that verification checks are in Tomato-NHE Interface Specification, section 10.
@@ -655,5 +657,16 @@ and the netlists, coverage and mutants, equivalence, crossings, timing, layout a
 13 Decisions from the Protocol Models
 =====================================
 
-The protocol models and what they find are described in Tomato-NHE Protocol Models. The decisions they force will be
-entered here when the models have run.
+The protocol models and their runs are described in Tomato-NHE Protocol Models. Neither model found a
+counterexample on the design as modelled. They settled the rules below, which the RTL follows.
+
+- A credit counts as outstanding from its grant until its offer is applied to an entry. The models showed that a
+  rule which left out the grant register lets two banks take credits for one free entry.
+- A flush that lasts one cycle leaves a late offer queued, and the abort acknowledge never comes. The flush is
+  therefore held as a level until the acknowledge.
+- The entry popped in a cycle takes no offer in that cycle, and at most one queued entry holds a bin.
+- Every write-zero command precedes every spill add. With three sources in round robin a spill head waits behind at
+  most two other commands.
+- Stage 6 compares the update's word address with the stage 7 register, the write register and the first holding
+  register. The registered flags select the write register, the first or the second holding register in stage 7,
+  youngest first. The holding registers advance every cycle, and bank busy includes the write register.
