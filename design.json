@@ -23,6 +23,7 @@
     "rtl/nhe_part.sv",
     "rtl/nhe_async_fifo.sv",
     "rtl/nhe_island.sv",
+    "rtl/nhe_stream_pipe.sv",
     "rtl/nhe_sum.sv",
     "rtl/nhe_axi_lite.sv",
     "rtl/nhe_job_ctl.sv",

@@ -51,6 +51,7 @@
       "rtl/nhe_sram_64x64.sv",
       "rtl/nhe_async_fifo.sv",
       "rtl/nhe_island.sv",
+      "rtl/nhe_stream_pipe.sv",
       "rtl/nhe_sum.sv",
       "rtl/nhe_axi_lite.sv",
       "rtl/nhe_job_ctl.sv",

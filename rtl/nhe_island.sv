@@ -12,7 +12,9 @@ module nhe_island
   input  logic                  clk_bd,
   input  logic                  scan_clk,
   input  logic                  scan_mode,
-  input  logic                  rst_raw_n,
+  input  logic                  rst_ch_n,
+  input  logic                  rst_bd_n,
+  input  logic                  bd_rst_n,
   input  logic                  flush_n,
   input  logic                  bin_sel,
   output logic                  switch_done,
@@ -37,18 +39,53 @@ module nhe_island
 );
 
   // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // The island forms its own channel reset and holds its own copy of the
+  // flush, so the raw reset nets and the flush stay inside the column.
+  logic island_rst_n;
+  logic flush_local_n;
+  logic fifo_arst_n;
+
+  nhe_reset_and u_reset_and (
+    .rst_a_n (rst_ch_n),
+    .rst_b_n (rst_bd_n),
+    .rst_n   (island_rst_n)
+  );
+
+  always_ff @(posedge clk_bd) begin
+    flush_local_n <= flush_n;
+  end
+
+  nhe_reset_and u_flush_and (
+    .rst_a_n (island_rst_n),
+    .rst_b_n (flush_local_n),
+    .rst_n   (fifo_arst_n)
+  );
+
+  // ==========================================================================
   // Clock root
   // ==========================================================================
+  logic select;
+  logic switch_done_raw;
   logic clk_switched;
   logic clk_island;
+
+  always_ff @(posedge clk_bd) begin
+    if (!bd_rst_n) begin
+      select <= 1'b0;
+    end else begin
+      select <= bin_sel;
+    end
+  end
 
   nhe_clock_switch u_clock_switch (
     .clk_a       (ck_ch),
     .clk_b       (clk_bd_raw),
-    .select_a    (bin_sel),
-    .rst_n       (rst_raw_n),
+    .select_a    (select),
+    .rst_n       (island_rst_n),
     .clk_out     (clk_switched),
-    .switch_done (switch_done)
+    .switch_done (switch_done_raw)
   );
 
   nhe_test_clock_mux u_test_clock_mux (
@@ -58,16 +95,12 @@ module nhe_island
     .clk_out   (clk_island)
   );
 
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-  // The flush joins the channel reset for both FIFOs and the island stages.
-  logic fifo_arst_n;
-
-  nhe_reset_and u_flush_and (
-    .rst_a_n (rst_raw_n),
-    .rst_b_n (flush_n),
-    .rst_n   (fifo_arst_n)
+  // Switch status
+  nhe_sync u_switch_done_sync (
+    .clk   (clk_bd),
+    .rst_n (bd_rst_n),
+    .d     (switch_done_raw),
+    .q     (switch_done)
   );
 
   // ==========================================================================
@@ -75,9 +108,13 @@ module nhe_island
   // ==========================================================================
   // Each stream crosses the column region between the partition's north
   // edge and the FIFOs, so it has a full-rate stage with registered ready
-  // at each end. Stage 0 is at the partition, stage 1 at the FIFO.
+  // at each end. The FIFO end's reset reaches the stages through a
+  // register at each stage, so mg_ready and wb_valid come from registers
+  // beside the partition's pins and no reset net runs the stream's length.
   logic                                ingress_rst_n;
   logic                                egress_rst_n;
+  logic [1:0]                          merge_live;
+  logic [1:0]                          back_live;
   logic [1:0]                          merge_in_valid;
   logic [1:0]                          merge_in_ready;
   logic [1:0][WORD_WIDTH-1:0]          merge_in_data;
@@ -112,19 +149,25 @@ module nhe_island
   assign back_in_data   = {back_main_data[0], fifo_out_data};
   assign back_out_ready = {wb_ready, back_in_ready[1]};
   assign fifo_out_ready = back_in_ready[0];
-  assign wb_valid       = back_main_valid[1] & egress_rst_n;
+  assign wb_valid       = back_main_valid[1];
   assign wb_data        = back_main_data[1];
+
+  // Stage resets, from the FIFO end towards the partition
+  always_ff @(posedge clk_island) begin
+    merge_live <= {ingress_rst_n, merge_live[1]};
+    back_live  <= {back_live[0], egress_rst_n};
+  end
 
   always_comb begin
     for (int stage = 0; stage < 2; stage++) begin
-      merge_in_ready[stage] = ~merge_skid_valid[stage] & ingress_rst_n;
-      back_in_ready[stage]  = ~back_skid_valid[stage] & egress_rst_n;
+      merge_in_ready[stage] = ~merge_skid_valid[stage] & merge_live[stage];
+      back_in_ready[stage]  = ~back_skid_valid[stage] & back_live[stage];
     end
   end
 
   always_ff @(posedge clk_island) begin
     for (int stage = 0; stage < 2; stage++) begin
-      if (!ingress_rst_n) begin
+      if (!merge_live[stage]) begin
         merge_main_valid[stage] <= 1'b0;
         merge_skid_valid[stage] <= 1'b0;
       end else if (!merge_main_valid[stage] || merge_out_ready[stage]) begin
@@ -148,7 +191,7 @@ module nhe_island
 
   always_ff @(posedge clk_island) begin
     for (int stage = 0; stage < 2; stage++) begin
-      if (!egress_rst_n) begin
+      if (!back_live[stage]) begin
         back_main_valid[stage] <= 1'b0;
         back_skid_valid[stage] <= 1'b0;
       end else if (!back_main_valid[stage] || back_out_ready[stage]) begin

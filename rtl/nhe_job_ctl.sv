@@ -31,7 +31,7 @@ module nhe_job_ctl
 
   // partition and island status
   input  logic [3:0]                       part_switch_done,
-  input  logic [3:0]                       island_switch_done,
+  input  logic [3:0]                       island_switch_done,   // synchronized in the island
   input  logic [3:0]                       part_ready,
   input  logic [3:0]                       part_done,
   input  logic [3:0][SLICES-1:0]           part_lost,
@@ -49,8 +49,9 @@ module nhe_job_ctl
   output logic                             flush_n
 );
 
-  localparam int SETTLE_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 6;
   localparam int FLUSH_CYCLES  = 4;
+  localparam int COUNT_LIMIT   = (SETTLE_CYCLES > FLUSH_CYCLES) ? SETTLE_CYCLES : FLUSH_CYCLES;
 
   // ==========================================================================
   // Synchronizers
@@ -73,13 +74,22 @@ module nhe_job_ctl
   );
 
   nhe_sync #(
-    .WIDTH (32)
+    .WIDTH (28)
   ) u_status_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({part_switch_done, island_switch_done, part_ready, part_done, part_lost, part_overrun}),
-    .q     ({part_switch_seen, island_switch_seen, ready_seen, done_seen, lost_seen, overrun_seen})
+    .d     ({part_switch_done, part_ready, part_done, part_lost, part_overrun}),
+    .q     ({part_switch_seen, ready_seen, done_seen, lost_seen, overrun_seen})
   );
+
+  // The island status crosses the die, so it is taken into a register here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      island_switch_seen <= '0;
+    end else begin
+      island_switch_seen <= island_switch_done;
+    end
+  end
 
   // ==========================================================================
   // Sequence
@@ -175,12 +185,13 @@ module nhe_job_ctl
   end
 
   // Settle and flush counter
-  // The switch-done status needs SETTLE_CYCLES to pass its synchronizers
-  // after the select moves, so an old done cannot be taken for the new one.
+  // The island's switch-done status needs SETTLE_CYCLES after the select
+  // moves (the island's select register, its synchronizer and the register
+  // here, with margin), so an old done cannot be taken for the new one.
   always_ff @(posedge clk) begin
     if (!rst_n || state != state_next) begin
       count <= '0;
-    end else if (count != 5'(FLUSH_CYCLES)) begin
+    end else if (count != 5'(COUNT_LIMIT)) begin
       count <= count + 1'b1;
     end
   end

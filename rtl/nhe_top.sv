@@ -134,9 +134,10 @@ module nhe_top
     .rst_n_out (cfg_rst_n)
   );
 
-  // Channel resets
+  // Partition resets
   // rst_bd_n resets every channel as well, so that no partition or island
-  // runs on with the job state that the clk_bd domain has just lost.
+  // runs on with the job state that the clk_bd domain has just lost. Each
+  // island forms its own copy beside its FIFOs.
   logic [3:0] rst_ch_raw_n;
   logic [3:0] channel_rst_n;
 
@@ -273,25 +274,145 @@ module nhe_top
   // ==========================================================================
   // Summing unit
   // ==========================================================================
+  // The FIFOs stand in columns at the die's west and east edges, so every
+  // stream between them and nhe_sum runs through a credit pipeline with
+  // registers at both ends. One egress pipeline serves each column, and the
+  // column end hands its words to the home channel's FIFO.
+  localparam int PIPE_STAGES = 2;
+
   logic [3:0]                  ingress_valid;
   logic [3:0]                  ingress_ready;
   logic [3:0][WORD_WIDTH-1:0]  ingress_data;
+  logic [3:0]                  sum_in_valid;
+  logic [3:0]                  sum_in_ready;
+  logic [3:0][WORD_WIDTH-1:0]  sum_in_data;
+  logic [3:0]                  sum_out_valid;
+  logic [3:0]                  sum_out_ready;
+  logic [WORD_WIDTH-1:0]       sum_out_data;
+  logic [1:0]                  column_in_valid;
+  logic [1:0]                  column_in_ready;
+  logic [1:0]                  column_out_valid;
+  logic [1:0]                  column_out_ready;
+  logic [1:0][WORD_WIDTH-1:0]  column_out_data;
   logic [3:0]                  egress_valid;
   logic [3:0]                  egress_ready;
-  logic [WORD_WIDTH-1:0]       egress_data;
 
   nhe_sum u_sum (
     .clk       (clk_bd_root),
     .rst_n     (bd_rst_n),
     .flush     (flush),
     .home      (job_home),
-    .in_valid  (ingress_valid),
-    .in_ready  (ingress_ready),
-    .in_data   (ingress_data),
-    .out_valid (egress_valid),
-    .out_ready (egress_ready),
-    .out_data  (egress_data)
+    .in_valid  (sum_in_valid),
+    .in_ready  (sum_in_ready),
+    .in_data   (sum_in_data),
+    .out_valid (sum_out_valid),
+    .out_ready (sum_out_ready),
+    .out_data  (sum_out_data)
   );
+
+  // Ingress pipelines
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_ingress_pipe0 (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (ingress_valid[0]),
+    .in_ready  (ingress_ready[0]),
+    .in_data   (ingress_data[0]),
+    .out_valid (sum_in_valid[0]),
+    .out_ready (sum_in_ready[0]),
+    .out_data  (sum_in_data[0])
+  );
+
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_ingress_pipe1 (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (ingress_valid[1]),
+    .in_ready  (ingress_ready[1]),
+    .in_data   (ingress_data[1]),
+    .out_valid (sum_in_valid[1]),
+    .out_ready (sum_in_ready[1]),
+    .out_data  (sum_in_data[1])
+  );
+
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_ingress_pipe2 (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (ingress_valid[2]),
+    .in_ready  (ingress_ready[2]),
+    .in_data   (ingress_data[2]),
+    .out_valid (sum_in_valid[2]),
+    .out_ready (sum_in_ready[2]),
+    .out_data  (sum_in_data[2])
+  );
+
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_ingress_pipe3 (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (ingress_valid[3]),
+    .in_ready  (ingress_ready[3]),
+    .in_data   (ingress_data[3]),
+    .out_valid (sum_in_valid[3]),
+    .out_ready (sum_in_ready[3]),
+    .out_data  (sum_in_data[3])
+  );
+
+  // Egress pipelines, west column (channels 0 and 1) and east (2 and 3)
+  assign column_in_valid[0] = sum_out_valid[0] | sum_out_valid[1];
+  assign column_in_valid[1] = sum_out_valid[2] | sum_out_valid[3];
+  assign sum_out_ready      = {{2{column_in_ready[1]}}, {2{column_in_ready[0]}}};
+
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_egress_pipe_west (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (column_in_valid[0]),
+    .in_ready  (column_in_ready[0]),
+    .in_data   (sum_out_data),
+    .out_valid (column_out_valid[0]),
+    .out_ready (column_out_ready[0]),
+    .out_data  (column_out_data[0])
+  );
+
+  nhe_stream_pipe #(
+    .WIDTH  (WORD_WIDTH),
+    .STAGES (PIPE_STAGES)
+  ) u_egress_pipe_east (
+    .clk       (clk_bd_root),
+    .rst_n     (bd_rst_n),
+    .flush     (flush),
+    .in_valid  (column_in_valid[1]),
+    .in_ready  (column_in_ready[1]),
+    .in_data   (sum_out_data),
+    .out_valid (column_out_valid[1]),
+    .out_ready (column_out_ready[1]),
+    .out_data  (column_out_data[1])
+  );
+
+  // Home channel select at the column ends
+  assign egress_valid[0]     = column_out_valid[0] & ctl_home[0];
+  assign egress_valid[1]     = column_out_valid[0] & ctl_home[1];
+  assign egress_valid[2]     = column_out_valid[1] & ctl_home[2];
+  assign egress_valid[3]     = column_out_valid[1] & ctl_home[3];
+  assign column_out_ready[0] = (egress_ready[0] & ctl_home[0]) | (egress_ready[1] & ctl_home[1]);
+  assign column_out_ready[1] = (egress_ready[2] & ctl_home[2]) | (egress_ready[3] & ctl_home[3]);
 
   // ==========================================================================
   // Channels
@@ -349,7 +470,9 @@ module nhe_top
     .clk_bd        (clk_bd_root),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .rst_raw_n     (channel_rst_n[0]),
+    .rst_ch_n      (rst_ch0_n),
+    .rst_bd_n      (rst_bd_n),
+    .bd_rst_n      (bd_rst_n),
     .flush_n       (flush_n),
     .bin_sel       (ctl_bin_sel),
     .switch_done   (island_switch_done[0]),
@@ -364,7 +487,7 @@ module nhe_top
     .ingress_data  (ingress_data[0]),
     .egress_valid  (egress_valid[0]),
     .egress_ready  (egress_ready[0]),
-    .egress_data   (egress_data)
+    .egress_data   (column_out_data[0])
   );
 
   // Channel 1
@@ -413,7 +536,9 @@ module nhe_top
     .clk_bd        (clk_bd_root),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .rst_raw_n     (channel_rst_n[1]),
+    .rst_ch_n      (rst_ch1_n),
+    .rst_bd_n      (rst_bd_n),
+    .bd_rst_n      (bd_rst_n),
     .flush_n       (flush_n),
     .bin_sel       (ctl_bin_sel),
     .switch_done   (island_switch_done[1]),
@@ -428,7 +553,7 @@ module nhe_top
     .ingress_data  (ingress_data[1]),
     .egress_valid  (egress_valid[1]),
     .egress_ready  (egress_ready[1]),
-    .egress_data   (egress_data)
+    .egress_data   (column_out_data[0])
   );
 
   // Channel 2
@@ -477,7 +602,9 @@ module nhe_top
     .clk_bd        (clk_bd_root),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .rst_raw_n     (channel_rst_n[2]),
+    .rst_ch_n      (rst_ch2_n),
+    .rst_bd_n      (rst_bd_n),
+    .bd_rst_n      (bd_rst_n),
     .flush_n       (flush_n),
     .bin_sel       (ctl_bin_sel),
     .switch_done   (island_switch_done[2]),
@@ -492,7 +619,7 @@ module nhe_top
     .ingress_data  (ingress_data[2]),
     .egress_valid  (egress_valid[2]),
     .egress_ready  (egress_ready[2]),
-    .egress_data   (egress_data)
+    .egress_data   (column_out_data[1])
   );
 
   // Channel 3
@@ -541,7 +668,9 @@ module nhe_top
     .clk_bd        (clk_bd_root),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .rst_raw_n     (channel_rst_n[3]),
+    .rst_ch_n      (rst_ch3_n),
+    .rst_bd_n      (rst_bd_n),
+    .bd_rst_n      (bd_rst_n),
     .flush_n       (flush_n),
     .bin_sel       (ctl_bin_sel),
     .switch_done   (island_switch_done[3]),
@@ -556,7 +685,7 @@ module nhe_top
     .ingress_data  (ingress_data[3]),
     .egress_valid  (egress_valid[3]),
     .egress_ready  (egress_ready[3]),
-    .egress_data   (egress_data)
+    .egress_data   (column_out_data[1])
   );
 
   // ==========================================================================

@@ -7,7 +7,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_top"
+build="$root/build/${UNIT_TOP_BUILD:-unit_top}"
 seeds="1 2 3 4 5"
 # --broken runs each bench on copies of its unit with a known fault, and
 # every copy must fail.
@@ -78,6 +78,18 @@ bench() {
 
 pkg="$root/rtl/nhe_pkg.sv"
 
+# smoke_sources DIR lists the top's own units, taking nhe_top from DIR, with
+# the stand-in partition
+smoke_sources() {
+  local units="nhe_sync nhe_reset_sync nhe_reset_and nhe_clock_switch nhe_test_clock_mux nhe_sram_128x64
+    nhe_sram_64x64 nhe_async_fifo nhe_stream_pipe nhe_island nhe_sum nhe_axi_lite nhe_job_ctl"
+  echo --assert "$pkg"
+  for unit in $units; do
+    echo "$root/rtl/$unit.sv"
+  done
+  echo "$1/nhe_top.sv" "$root/tests/unit/top_smoke_part.sv" "$root/tests/unit/top_smoke_tb.sv"
+}
+
 # ----------------------------------------------------------------------------
 # Normal runs
 # ----------------------------------------------------------------------------
@@ -90,6 +102,11 @@ if [ $mode = normal ]; then
   bench fifo_reduced fifo_tb "+wr_period_ps=1000 +rd_period_ps=1000" -GDEPTH=128 -y "$root/rtl" \
     "$root/tests/unit/fifo_tb.sv"
   bench axi axi_tb "" -y "$root/rtl" "$pkg" "$root/tests/unit/axi_tb.sv"
+  bench stream_pipe stream_pipe_tb "" --assert "$root/rtl/nhe_stream_pipe.sv" "$root/tests/unit/stream_pipe_tb.sv"
+  bench stream_pipe_one stream_pipe_tb "" --assert -GSTAGES=1 "$root/rtl/nhe_stream_pipe.sv" \
+    "$root/tests/unit/stream_pipe_tb.sv"
+  bench top_smoke top_smoke_tb "" $(smoke_sources "$root/rtl")
+  bench top_smoke_full top_smoke_tb "+full_rate" $(smoke_sources "$root/rtl")
   echo "unit_top: $passed passed, $failed failed"
   [ $failed -eq 0 ]
   exit
@@ -194,6 +211,30 @@ broken axi_long_hold_off nhe_axi_lite.sv \
   's/localparam int HOLD_OFF    = 15;/localparam int HOLD_OFF    = 19;/' &&
   expect_fail axi_long_hold_off axi_tb "" -y "$build/broken/axi_long_hold_off" -y "$root/rtl" \
     "$pkg" "$root/tests/unit/axi_tb.sv"
+
+pipe_sources() {
+  echo --assert "$build/broken/$1/nhe_stream_pipe.sv" "$root/tests/unit/stream_pipe_tb.sv"
+}
+
+broken pipe_short_buffer nhe_stream_pipe.sv \
+  's/localparam int DEPTH       = 2 \* STAGES + 2;/localparam int DEPTH       = 2 * STAGES + 1;/' &&
+  expect_fail pipe_short_buffer stream_pipe_tb "" $(pipe_sources pipe_short_buffer)
+
+broken pipe_extra_credit nhe_stream_pipe.sv \
+  "s/credits <= COUNT_WIDTH'(DEPTH);/credits <= COUNT_WIDTH'(DEPTH + 1);/" &&
+  expect_fail pipe_extra_credit stream_pipe_tb "" $(pipe_sources pipe_extra_credit)
+
+broken pipe_lost_credit nhe_stream_pipe.sv \
+  "s/ + COUNT_WIDTH'(credit_return\[STAGES-1\]);/;/" &&
+  expect_fail pipe_lost_credit stream_pipe_tb "" $(pipe_sources pipe_lost_credit)
+
+broken pipe_stale_flush nhe_stream_pipe.sv \
+  's/      forward_valid <= .0;/      forward_valid <= forward_valid;/' &&
+  expect_fail pipe_stale_flush stream_pipe_tb "" $(pipe_sources pipe_stale_flush)
+
+broken top_wrong_home nhe_top.sv \
+  's/assign egress_valid\[1\]     = column_out_valid\[0\] [&] ctl_home\[1\];/assign egress_valid[1]     = column_out_valid[0] \& ctl_home[0];/' &&
+  expect_fail top_wrong_home top_smoke_tb "" $(smoke_sources "$build/broken/top_wrong_home")
 
 echo "unit_top broken copies: $passed caught, $failed missed or not run"
 [ $failed -eq 0 ]
