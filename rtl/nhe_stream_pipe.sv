@@ -112,12 +112,22 @@ module nhe_stream_pipe #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // The checks start only once a reset has been seen, because a random
+  // power-up state may hold any credit count until then.
 `ifndef SYNTHESIS
-  a_no_overflow: assert property (@(posedge clk) disable iff (clear)
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (clear || !reset_seen)
     !(arrive && !take && count == COUNT_WIDTH'(DEPTH)))
     else $error("nhe_stream_pipe: word arrived at a full buffer");
 
-  a_credit_bound: assert property (@(posedge clk) disable iff (clear)
+  a_credit_bound: assert property (@(posedge clk) disable iff (clear || !reset_seen)
     credits <= COUNT_WIDTH'(DEPTH))
     else $error("nhe_stream_pipe: more credits than buffer places");
 `endif
