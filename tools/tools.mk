@@ -28,16 +28,35 @@ endef
 # Each stage reads the database of the one before and writes its own, so a
 # run restarts from the first stage whose script or settings changed.
 # $(1) level, $(2) stage, $(3) stage before it (empty for the first)
+# A stage depends on the common scripts that it sources, and on those that
+# they source in turn.
+common_sources = $(sort $(foreach file,$(shell grep -ho 'flow/common/[a-z_]*\.tcl' flow/$(1)/$(2).tcl 2>/dev/null),$(file) $(shell grep -ho 'flow/common/[a-z_]*\.tcl' $(file) 2>/dev/null)))
+
 define stage_rule
-build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl $(wildcard flow/common/*.tcl) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
+build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl $(call common_sources,$(1),$(2)) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
 	@mkdir -p build/$(1)/logs
 	$(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl \
 	    > build/$(1)/logs/$(2).out 2>&1 || { tail -30 build/$(1)/logs/$(2).out; exit 1; }
-	@grep -E '^(stage|util|timing|wns|tns)' build/$(1)/logs/$(2).out || true
+	@grep -E '^(stage|util|timing|wns|tns|clock|route|antenna|eco):' build/$(1)/logs/$(2).out || true
 endef
 
 # ------------------------------------------------------------------------------
-# Views of a placed block
+# Clock tree figures
+# ------------------------------------------------------------------------------
+# Insertion and skew of one functional mode at the slow corner, in a session
+# of that mode's constraints.
+# $(1) level, $(2) stage, $(3) mode
+define clock_report_rule
+build/$(1)/reports/clock_$(2)_$(3).rpt: build/$(1)/$(2).odb flow/$(1)/clock_report.tcl flow/common/clock_report.tcl
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	REPORT_STAGE=$(2) CLOCK_MODE=$(3) $(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/clock_$(2)_$(3).log \
+	    flow/$(1)/clock_report.tcl > build/$(1)/logs/clock_$(2)_$(3).out 2>&1 \
+	    || { tail -30 build/$(1)/logs/clock_$(2)_$(3).out; exit 1; }
+	grep '^clock:' build/$(1)/logs/clock_$(2)_$(3).out | tee $$@
+endef
+
+# ------------------------------------------------------------------------------
+# Views of a final block
 # ------------------------------------------------------------------------------
 # One session a corner, or the fast view takes the slow clock-to-output.
 # $(1) level, $(2) corner, $(3) stage, $(4) view constraints
@@ -46,4 +65,22 @@ build/$(1)/views/$(1)_$(2).lib: build/$(1)/$(3).odb flow/$(1)/views.tcl flow/$(1
 	@mkdir -p build/$(1)/views build/$(1)/logs
 	VIEW_CORNER=$(2) $(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/views_$(2).log flow/$(1)/views.tcl \
 	    > build/$(1)/logs/views_$(2).out 2>&1 || { tail -30 build/$(1)/logs/views_$(2).out; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence of a final netlist with the RTL
+# ------------------------------------------------------------------------------
+# $(1) level, $(2) clocks, $(3) resets held at the start, $(4) black boxes
+# beyond the SRAMs, $(5) Liberty files of the netlist's cells
+EQUIV_THREADS  := 4
+EQUIV_WALL     := 1800
+
+define equiv_rule
+build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb tools/equiv.sh
+	@mkdir -p build/$(1)/reports
+	tools/equiv.sh $(1) build/$(1)/synth/files.f build/$(1)/final/$(1).v "clocks=$(2)" "resets=$(3)" \
+	    "boxes=$(4)" "libs=$(5)" threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) > $$@.tmp 2>&1 \
+	    || { tail -8 $$@.tmp; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@tail -1 $$@
 endef
