@@ -37,19 +37,29 @@ module nhe_cmd_port
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
+  localparam int SLOTS = 2;
+
   logic                        out_valid;
-  logic                        out_write;
-  logic [CMD_ADDR_WIDTH-1:0]   out_addr;
-  logic [CMD_DATA_WIDTH-1:0]   out_data;
-  logic                        skid_valid;
-  logic                        skid_write;
-  logic [CMD_ADDR_WIDTH-1:0]   skid_addr;
-  logic [CMD_DATA_WIDTH-1:0]   skid_data;
-  logic                        out_free;
+  logic                        out_full;
+  logic [1:0]                  stored;
+  logic [1:0]                  stored_next;
+  logic                        front;
+  logic                        write_slot;
+  logic                        move;
+  logic                        slot_write [SLOTS];
+  logic [CMD_ADDR_WIDTH-1:0]   slot_addr  [SLOTS];
+  logic [CMD_DATA_WIDTH-1:0]   slot_data  [SLOTS];
 
   logic                        zero_active;
   logic [ZERO_INDEX_WIDTH-1:0] zero_index;
   logic                        zero_last;
+
+  logic                        wb_held;
+  logic [CMD_DATA_WIDTH-1:0]   wb_word;
+  logic                        wb_spare;
+  logic [CMD_DATA_WIDTH-1:0]   wb_spare_word;
+  logic                        wb_accept;
+  logic                        wb_take;
 
   logic [SOURCES-1:0]          request;
   logic [1:0]                  pointer;
@@ -62,13 +72,47 @@ module nhe_cmd_port
   logic [CMD_DATA_WIDTH-1:0]   new_data;
 
   // --------------------------------------------------------------------------
+  // Write-back input register
+  // --------------------------------------------------------------------------
+  // Two words deep, so that wb_ready comes from flops and the stream still
+  // moves a word a cycle. wb_valid and wb_data reach only these registers,
+  // because the egress FIFO's stream arrives late in the cycle. Words held
+  // here are dropped on abort, as the top flushes the stream anyway.
+  assign wb_ready  = !wb_spare && wb_enable && !abort && rst_n;
+  assign wb_accept = wb_valid && wb_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !wb_enable || abort) begin
+      wb_held  <= 1'b0;
+      wb_spare <= 1'b0;
+    end else if (!wb_held || wb_take) begin
+      wb_held  <= wb_spare || wb_accept;
+      wb_spare <= 1'b0;
+    end else if (wb_accept) begin
+      wb_spare <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wb_held || wb_take) begin
+      wb_word <= wb_spare ? wb_spare_word : wb_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wb_spare) begin
+      wb_spare_word <= wb_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Round robin
   // --------------------------------------------------------------------------
-  // Sources are taken from flops only, through a skid register, so that
-  // cmd_ready drives register enables and never reaches a queue's pop.
+  // Sources are taken from flops only, into a two-slot output buffer, so
+  // that cmd_ready never reaches a queue's pop.
   assign request[SOURCE_SPILL0] = spill_valid[0];
   assign request[SOURCE_SPILL1] = spill_valid[1];
-  assign request[SOURCE_WB]     = wb_enable && wb_valid;
+  assign request[SOURCE_WB]     = wb_held;
 
   always_comb begin
     chosen_found = 1'b0;
@@ -81,22 +125,22 @@ module nhe_cmd_port
     end
   end
 
-  assign take_allowed = rst_n && !abort && !zero_start && !skid_valid;
+  assign take_allowed = rst_n && !abort && !zero_start && !out_full;
   assign take         = take_allowed && (zero_active || chosen_found);
 
   always_comb begin
     spill_pop = '0;
-    wb_ready  = 1'b0;
+    wb_take   = 1'b0;
     if (take_allowed && !zero_active && chosen_found) begin
       if (chosen == 2'(SOURCE_WB)) begin
-        wb_ready = 1'b1;
+        wb_take = 1'b1;
       end else begin
         spill_pop[chosen[0]] = 1'b1;
       end
     end
   end
 
-  assign wb_issued = wb_valid && wb_ready;
+  assign wb_issued = wb_take;
 
   // --------------------------------------------------------------------------
   // New command
@@ -108,8 +152,8 @@ module nhe_cmd_port
       new_data  = '0;
     end else if (chosen == 2'(SOURCE_WB)) begin
       new_write = 1'b1;
-      new_addr  = {TABLE_RESULT, 1'b0, wb_data[CMD_DATA_WIDTH-1:WB_BIN_LSB]};
-      new_data  = {{(CMD_DATA_WIDTH-WB_BIN_LSB){1'b0}}, wb_data[WB_BIN_LSB-1:0]};
+      new_addr  = {TABLE_RESULT, 1'b0, wb_word[CMD_DATA_WIDTH-1:WB_BIN_LSB]};
+      new_data  = {{(CMD_DATA_WIDTH-WB_BIN_LSB){1'b0}}, wb_word[WB_BIN_LSB-1:0]};
     end else begin
       new_write = 1'b0;
       new_addr  = {TABLE_SPILL, chosen[0], spill_bin[chosen[0]]};
@@ -150,53 +194,46 @@ module nhe_cmd_port
   end
 
   // --------------------------------------------------------------------------
-  // Output and skid registers
+  // Output buffer
   // --------------------------------------------------------------------------
-  // Abort drops a command that waits in the skid register and lets only the
-  // presented one finish.
-  assign out_free = !out_valid || cmd_ready;
+  // A taken command is written into the free slot and the front slot is
+  // presented, so cmd_ready, which arrives late in the cycle, moves only
+  // the fill level and the front pointer. Abort drops a command that waits
+  // behind the presented one and lets only the presented one finish.
+  assign move       = out_valid && cmd_ready;
+  assign write_slot = front ^ out_valid;
+
+  always_comb begin
+    if (abort) begin
+      stored_next = {1'b0, out_valid && !cmd_ready};
+    end else begin
+      stored_next = stored + {1'b0, take} - {1'b0, move};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (abort) begin
-      skid_valid <= 1'b0;
-      if (cmd_ready) begin
-        out_valid <= 1'b0;
-      end
-    end else if (skid_valid) begin
-      if (cmd_ready) begin
-        skid_valid <= 1'b0;
-      end
-    end else if (take) begin
-      if (out_free) begin
-        out_valid <= 1'b1;
-      end else begin
-        skid_valid <= 1'b1;
-      end
-    end else if (cmd_ready) begin
+      stored    <= '0;
       out_valid <= 1'b0;
+      out_full  <= 1'b0;
+      front     <= 1'b0;
+    end else begin
+      stored    <= stored_next;
+      out_valid <= (stored_next != '0);
+      out_full  <= (stored_next == 2'(SLOTS));
+      if (move) begin
+        front <= !front;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!abort && skid_valid && cmd_ready) begin
-      out_write <= skid_write;
-      out_addr  <= skid_addr;
-      out_data  <= skid_data;
-    end else if (take && out_free) begin
-      out_write <= new_write;
-      out_addr  <= new_addr;
-      out_data  <= new_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take && !out_free) begin
-      skid_write <= new_write;
-      skid_addr  <= new_addr;
-      skid_data  <= new_data;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (take && (write_slot == 1'(slot))) begin
+        slot_write[slot] <= new_write;
+        slot_addr[slot]  <= new_addr;
+        slot_data[slot]  <= new_data;
+      end
     end
   end
 
@@ -205,9 +242,9 @@ module nhe_cmd_port
   // --------------------------------------------------------------------------
   // Valid falls with the reset itself, before any clock edge.
   assign cmd_valid = out_valid && rst_n;
-  assign cmd_write = out_write;
-  assign cmd_addr  = out_addr;
-  assign cmd_data  = out_data;
-  assign idle      = !out_valid && !skid_valid && !zero_active;
+  assign cmd_write = slot_write[front];
+  assign cmd_addr  = slot_addr[front];
+  assign cmd_data  = slot_data[front];
+  assign idle      = !out_valid && !zero_active && !wb_held;
 
 endmodule

@@ -22,9 +22,10 @@ module nhe_key_lane
   // Only the low 32 bits of the product are kept, so every carry beyond
   // bit 31 is dropped at each compressor. Each compressor level costs two
   // XOR delays, so stage 1 takes three levels after the hash multiplier's
-  // fanout, stage 2 four, and stage 3 one level and the carry-propagate add.
+  // fanout, stage 2 the remaining five down to two rows, and stage 3 only
+  // the carry-propagate add.
   localparam int ROWS_STAGE1 = 10;
-  localparam int ROWS_STAGE2 = 3;
+  localparam int ROWS_STAGE2 = 2;
 
   typedef logic [KEY_WIDTH-1:0] row_t;
 
@@ -87,12 +88,13 @@ module nhe_key_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: 10 rows to 3
+  // Stage 2: 10 rows to 2
   // --------------------------------------------------------------------------
   row_t level4 [7];
   row_t level5 [5];
   row_t level6 [4];
-  row_t level7 [ROWS_STAGE2];
+  row_t level7 [3];
+  row_t level8 [ROWS_STAGE2];
 
   always_comb begin
     // 10 to 7
@@ -119,6 +121,10 @@ module nhe_key_lane
     level7[0] = csa_sum(level6[0], level6[1], level6[2]);
     level7[1] = csa_carry(level6[0], level6[1], level6[2]);
     level7[2] = level6[3];
+
+    // 3 to 2
+    level8[0] = csa_sum(level7[0], level7[1], level7[2]);
+    level8[1] = csa_carry(level7[0], level7[1], level7[2]);
   end
 
   logic stage2_valid;
@@ -133,19 +139,15 @@ module nhe_key_lane
   end
 
   always_ff @(posedge clk) begin
-    stage2_rows <= level7;
+    stage2_rows <= level8;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: 3 rows to 2 and the final add
+  // Stage 3: final add
   // --------------------------------------------------------------------------
-  row_t sum_row;
-  row_t carry_row;
   row_t product;
 
-  assign sum_row   = csa_sum(stage2_rows[0], stage2_rows[1], stage2_rows[2]);
-  assign carry_row = csa_carry(stage2_rows[0], stage2_rows[1], stage2_rows[2]);
-  assign product   = sum_row + carry_row;
+  assign product = stage2_rows[0] + stage2_rows[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,7 +82,12 @@ module nhe_part
     .clk_out   (clk)
   );
 
-  assign sts_switch_done = switch_done;
+  // The status leaves from a register on the partition clock, so that the
+  // select does not reach the port through the switch. The clock runs
+  // whenever the switch is done, so the register always follows.
+  always_ff @(posedge clk) begin
+    sts_switch_done <= switch_done;
+  end
 
   // --------------------------------------------------------------------------
   // Reset

@@ -82,6 +82,7 @@ module nhe_part_ctl
   localparam int WB_WIDTH      = BIN_WIDTH + 1;
 
   state_t                      state;
+  state_t                      state_next;
   logic [1:0]                  settle;
   logic                        home;
   logic [WB_WIDTH-1:0]         wb_count;
@@ -96,21 +97,25 @@ module nhe_part_ctl
                         & (~home | (wb_count == WB_WIDTH'(BINS)));
   assign abort_drained  = settled & ~|clear_busy & ~|busy & (&queue_empty) & cmd_idle;
 
+  always_comb begin
+    case (state)
+      ARM:     state_next = start_seen ? ARM : IDLE;
+      IDLE:    state_next = abort_seen ? DONE : (start_seen ? CLEAR : IDLE);
+      CLEAR:   state_next = abort_seen ? ABORT : ((settled && !(|clear_busy)) ? INTAKE : CLEAR);
+      INTAKE:  state_next = abort_seen ? ABORT : (pipeline_empty ? LAUNCH : INTAKE);
+      LAUNCH:  state_next = abort_seen ? ABORT : MERGE;
+      MERGE:   state_next = abort_seen ? ABORT : (rundown_done ? DONE : MERGE);
+      ABORT:   state_next = abort_drained ? DONE : ABORT;
+      DONE:    state_next = (start_seen || abort_seen) ? DONE : IDLE;
+      default: state_next = ARM;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ARM;
     end else begin
-      case (state)
-        ARM:     state <= start_seen ? ARM : IDLE;
-        IDLE:    state <= abort_seen ? DONE : (start_seen ? CLEAR : IDLE);
-        CLEAR:   state <= abort_seen ? ABORT : ((settled && !(|clear_busy)) ? INTAKE : CLEAR);
-        INTAKE:  state <= abort_seen ? ABORT : (pipeline_empty ? LAUNCH : INTAKE);
-        LAUNCH:  state <= abort_seen ? ABORT : MERGE;
-        MERGE:   state <= abort_seen ? ABORT : (rundown_done ? DONE : MERGE);
-        ABORT:   state <= abort_drained ? DONE : ABORT;
-        DONE:    state <= (start_seen || abort_seen) ? DONE : IDLE;
-        default: state <= ARM;
-      endcase
+      state <= state_next;
     end
   end
 
@@ -175,11 +180,23 @@ module nhe_part_ctl
   // --------------------------------------------------------------------------
   // Levels and status
   // --------------------------------------------------------------------------
-  assign intake_open = (state == INTAKE);
-  assign flush       = (state == ABORT);
-  assign merge_abort = (state == ABORT);
-  assign cmd_abort   = (state == ABORT);
-  assign wb_enable   = home & (state == MERGE);
+  // The levels are registered copies of the state decode, so that the
+  // command port's arbitration and the spill queues start from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_open <= 1'b0;
+      flush       <= 1'b0;
+      merge_abort <= 1'b0;
+      cmd_abort   <= 1'b0;
+      wb_enable   <= 1'b0;
+    end else begin
+      intake_open <= (state_next == INTAKE);
+      flush       <= (state_next == ABORT);
+      merge_abort <= (state_next == ABORT);
+      cmd_abort   <= (state_next == ABORT);
+      wb_enable   <= home & (state_next == MERGE);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -48,6 +48,13 @@ module nhe_spill_queue
   logic [BANKS-1:0]                  stage_earlier_same;
   logic [BANKS-1:0][JOIN_WIDTH-1:0]  stage_join_count;
   logic [BANKS-1:0][SPILL_DEPTH-1:0] opened_slot;
+  logic [BANKS-1:0]                  opened;
+  logic [BANKS-1:0]                  opened_head;
+  logic [BANKS-1:0]                  stage_hit_head;
+  logic [BANKS-1:0]                  stage_hit_other;
+  logic [BANKS-1:0][SPILL_DEPTH-1:0] match;
+  logic [SPILL_DEPTH-1:0]            head_select_next;
+  logic                              empty_after_pop;
 
   logic                              pop_taken;
   logic [BANKS-1:0][SPILL_DEPTH-1:0] hit;
@@ -86,7 +93,6 @@ module nhe_spill_queue
   // --------------------------------------------------------------------------
   // The queue counts as empty only with no offer in its own pipeline, so that
   // a spill in transit cannot be missed at the end of a job.
-  assign head_valid = (occupied != '0);
   assign empty      = !head_valid && (input_valid == '0) && (stage_valid == '0);
   assign pop_taken  = pop && head_valid;
 
@@ -113,10 +119,16 @@ module nhe_spill_queue
       input_valid <= '0;
       stage_valid <= '0;
       opened_slot <= '0;
+      opened      <= '0;
+      opened_head <= '0;
     end else begin
       input_valid <= offer_valid;
       stage_valid <= input_valid;
       opened_slot <= open_slot;
+      opened      <= opens;
+      for (int m = 0; m < BANKS; m++) begin
+        opened_head[m] <= slot_pick[0][m] && empty_after_pop;
+      end
     end
   end
 
@@ -140,15 +152,25 @@ module nhe_spill_queue
     end
   end
 
+  // The head and non-head hits are also split here, against the head of
+  // the next cycle, so that the apply stage does not reduce 16 entries.
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int j = 0; j < SPILL_DEPTH; j++) begin
+        match[k][j] = input_valid[k] && !flush && entry_valid[j] && !(pop_taken && head_select[j])
+                      && (entry_bin[j] == input_bin[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       stage_bin[k]          <= input_bin[k];
       stage_earlier_same[k] <= earlier_same[k];
       stage_join_count[k]   <= join_count[k];
-      for (int j = 0; j < SPILL_DEPTH; j++) begin
-        stage_hit[k][j] <= input_valid[k] && !flush && entry_valid[j] && !(pop_taken && head_select[j])
-                           && (entry_bin[j] == input_bin[k]);
-      end
+      stage_hit[k]          <= match[k];
+      stage_hit_head[k]     <= |(match[k] & head_select_next);
+      stage_hit_other[k]    <= |(match[k] & ~head_select_next);
       for (int m = 0; m < BANKS; m++) begin
         stage_prior[k][m] <= input_valid[k] && !flush && stage_valid[m] && (stage_bin[m] == input_bin[k]);
       end
@@ -159,7 +181,10 @@ module nhe_spill_queue
   // Offer match
   // --------------------------------------------------------------------------
   // The head entry stops absorbing in the cycle it is popped, so an offer
-  // of its bin in that cycle opens a new entry.
+  // of its bin in that cycle opens a new entry. An entry opened in the
+  // cycle before is the head exactly when it was the first opening into a
+  // queue left empty by that cycle's pop, because entries are kept in
+  // arrival order and never outnumber the slots.
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       for (int j = 0; j < SPILL_DEPTH; j++) begin
@@ -170,8 +195,16 @@ module nhe_spill_queue
           end
         end
       end
-      hit_other[k] = |(hit[k] & ~head_select);
-      hit_head[k]  = |(hit[k] & head_select);
+      hit_other[k] = stage_hit_other[k];
+      hit_head[k]  = stage_hit_head[k];
+      for (int m = 0; m < BANKS; m++) begin
+        if (stage_prior[k][m] && opened[m] && !opened_head[m]) begin
+          hit_other[k] = 1'b1;
+        end
+        if (stage_prior[k][m] && opened_head[m]) begin
+          hit_head[k] = 1'b1;
+        end
+      end
       hit_any[k]   = hit_other[k] || (hit_head[k] && !pop_taken);
       opens[k]     = stage_valid[k] && !hit_any[k] && !stage_earlier_same[k] && !flush;
     end
@@ -290,18 +323,22 @@ module nhe_spill_queue
   end
 
   // Pointers
+  assign head_select_next = pop_taken ? {head_select[SPILL_DEPTH-2:0], head_select[SPILL_DEPTH-1]} : head_select;
+  assign empty_after_pop  = (occupied == '0) || ((occupied == LEVEL_WIDTH'(1)) && pop_taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_select <= SPILL_DEPTH'(1);
       tail_select <= SPILL_DEPTH'(1);
       occupied    <= '0;
+      head_valid  <= 1'b0;
     end else if (flush) begin
       tail_select <= head_select;
       occupied    <= '0;
+      head_valid  <= 1'b0;
     end else begin
-      if (pop_taken) begin
-        head_select <= {head_select[SPILL_DEPTH-2:0], head_select[SPILL_DEPTH-1]};
-      end
+      head_select <= head_select_next;
+      head_valid  <= (opens != '0) || !empty_after_pop;
       case (open_total)
         3'd1:    tail_select <= {tail_select[SPILL_DEPTH-2:0], tail_select[SPILL_DEPTH-1]};
         3'd2:    tail_select <= {tail_select[SPILL_DEPTH-3:0], tail_select[SPILL_DEPTH-1:SPILL_DEPTH-2]};
@@ -355,5 +392,16 @@ module nhe_spill_queue
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // The head test of entries opened a cycle earlier relies on the credits
+  // never letting the entries outnumber the slots.
+`ifndef SYNTHESIS
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    ({1'b0, occupied} - {5'b0, pop_taken} + {3'b0, open_total}) <= 6'(SPILL_DEPTH))
+    else $error("nhe_spill_queue: more entries than slots");
+`endif
 
 endmodule

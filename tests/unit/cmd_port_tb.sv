@@ -62,12 +62,15 @@ module cmd_port_tb;
   // Sources, sink and reference
   // --------------------------------------------------------------------------
   // Spill sources are queues of (bin, count); the write-back source is a
-  // stream of words. Taken commands wait in the reference list until the
-  // sink accepts them, after the write-zero commands of the current phase.
+  // stream of words, which the port holds in its two-word input register
+  // (wb_held) until it issues them. Taken commands wait in the reference
+  // list until the sink accepts them, after the write-zero commands of the
+  // current phase.
   int unsigned  queue_bin   [2][$];
   int unsigned  queue_count [2][$];
   logic [63:0]  wb_word;
   logic         wb_have;
+  logic [63:0]  wb_held [$];
 
   logic         expect_write [$];
   logic [10:0]  expect_addr  [$];
@@ -91,6 +94,7 @@ module cmd_port_tb;
   int unsigned  spill_delivered;
   int unsigned  wb_delivered;
   int unsigned  wb_issue_count;
+  int unsigned  wb_full_words;
   int unsigned  stall_holds;
   int unsigned  aborts;
   int unsigned  resets;
@@ -103,6 +107,7 @@ module cmd_port_tb;
   int unsigned  wb_percent;
   int unsigned  abort_per_mille;
   int unsigned  stall_left;
+  int unsigned  stall_percent;
 
   task automatic fail(input string text);
     errors++;
@@ -155,7 +160,7 @@ module cmd_port_tb;
     if (stall_left != 0) begin
       stall_left--;
       cmd_ready = 1'b0;
-    end else if ($urandom_range(99) < 3) begin
+    end else if ($urandom_range(99) < stall_percent) begin
       stall_left = $urandom_range(20);
       cmd_ready = 1'b0;
     end else begin
@@ -165,6 +170,17 @@ module cmd_port_tb;
     zero_start = start_zero;
     abort = abort_now;
     #0.1;
+
+    // wb_ready comes from registers: it shows room in the input register
+    // and never follows wb_valid within the cycle
+    if (wb_ready !== (rst_n && wb_enable && !abort && wb_held.size() < 2)) begin
+      fail($sformatf("wb_ready %b with %0d words held", wb_ready, wb_held.size()));
+    end
+    wb_valid = !wb_valid;
+    #0.01;
+    if (wb_ready !== (rst_n && wb_enable && !abort && wb_held.size() < 2)) fail("wb_ready follows wb_valid");
+    wb_valid = !wb_valid;
+    #0.01;
 
     // Delivery at the coming edge
     if (cmd_valid && cmd_ready) begin
@@ -194,16 +210,16 @@ module cmd_port_tb;
     end
 
     // Takes at the coming edge
-    if ($countones({spill_pop, wb_ready}) > 1) fail("more than one source taken");
-    if ((abort || !rst_n) && (spill_pop != '0 || wb_ready)) fail("source taken during abort or reset");
-    if (zero_phase && zero_expect < zero_limit && !zero_done && !aborting && (spill_pop != '0 || wb_ready)) begin
+    if ($countones({spill_pop, wb_issued}) > 1) fail("more than one source taken");
+    if ((abort || !rst_n) && (spill_pop != '0 || wb_issued || wb_ready)) fail("source taken during abort or reset");
+    if (zero_phase && zero_expect < zero_limit && !zero_done && !aborting && (spill_pop != '0 || wb_issued)) begin
       fail("source taken before the write-zero phase ended");
     end
     if (!wb_enable && wb_ready) fail("wb_ready without wb_enable");
-    if (wb_issued !== (wb_valid && wb_ready)) fail("wb_issued");
+    if (wb_issued && wb_held.size() == 0) fail("write-back issued with no word held");
     if (wb_issued) wb_issue_count++;
 
-    requesting = {wb_enable && wb_valid, spill_valid[1], spill_valid[0]};
+    requesting = {wb_held.size() != 0, spill_valid[1], spill_valid[0]};
     for (int q = 0; q < 2; q++) begin
       if (spill_pop[q]) begin
         if (!spill_valid[q]) fail("pop of an empty queue");
@@ -214,15 +230,22 @@ module cmd_port_tb;
         void'(queue_count[q].pop_front());
       end
     end
-    if (wb_valid && wb_ready) begin
+    if (wb_issued && wb_held.size() != 0) begin
       expect_write.push_back(1'b1);
-      expect_addr.push_back({2'b10, wb_word[63:55]});
-      expect_data.push_back({9'b0, wb_word[54:0]});
+      expect_addr.push_back({2'b10, wb_held[0][63:55]});
+      expect_data.push_back({9'b0, wb_held[0][54:0]});
+      void'(wb_held.pop_front());
+    end
+    if (wb_valid && wb_ready) begin
+      wb_held.push_back(wb_word);
       wb_have = 1'b0;
     end
+    // The input register is emptied by an abort and outside the write-back
+    // phase
+    if (abort || !wb_enable) wb_held.delete();
 
     // Round robin: a waiting source sees at most two other takes
-    if (spill_pop != '0 || wb_ready) begin
+    if (spill_pop != '0 || wb_issued) begin
       source = spill_pop[0] ? 0 : spill_pop[1] ? 1 : 2;
       for (int s = 0; s < 3; s++) begin
         if (s == source) begin
@@ -320,6 +343,7 @@ module cmd_port_tb;
     wb_have = 1'b0;
     wb_word = '0;
     stall_left = 0;
+    stall_percent = 3;
     for (int s = 0; s < 3; s++) wait_count[s] = 0;
     zero_start = 1'b0;
     spill_valid = '0;
@@ -362,6 +386,20 @@ module cmd_port_tb;
     // Full rate
     ready_percent = 100;
     run_phase(5000);
+
+    // Write-back alone at full rate: one command a cycle
+    spill_percent = 0;
+    wb_percent = 100;
+    stall_percent = 0;
+    while (queue_bin[0].size() != 0 || queue_bin[1].size() != 0 || stall_left != 0) cycle(1'b0, 1'b0);
+    run_phase(20);
+    wb_full_words = wb_delivered;
+    run_phase(500);
+    wb_full_words = wb_delivered - wb_full_words;
+    if (wb_full_words < 500) fail($sformatf("write-back at full rate moved %0d words in 500 cycles", wb_full_words));
+    stall_percent = 3;
+    spill_percent = 40;
+    wb_percent = 80;
 
     // Aborts in mid-traffic, each followed by a new job
     abort_per_mille = 5;
@@ -434,6 +472,7 @@ module cmd_port_tb;
     // The sources are in the same reset
     spill_valid = '0;
     wb_valid = 1'b0;
+    wb_held.delete();
     rst_n = 1'b1;
     resets++;
     queue_bin[0].delete();
@@ -460,8 +499,8 @@ module cmd_port_tb;
     run_phase(200);
     if (!idle) fail("not idle at the end");
 
-    $display("cmd_port_tb: seed %0d delivered %0d zero %0d spill %0d write-back %0d issued %0d stalled holds %0d aborts %0d abort deliveries %0d errors %0d",
-             seed, delivered, zero_delivered, spill_delivered, wb_delivered, wb_issue_count, stall_holds, aborts,
+    $display("cmd_port_tb: seed %0d delivered %0d zero %0d spill %0d write-back %0d issued %0d full-rate words %0d stalled holds %0d aborts %0d abort deliveries %0d errors %0d",
+             seed, delivered, zero_delivered, spill_delivered, wb_delivered, wb_issue_count, wb_full_words, stall_holds, aborts,
              abort_deliveries, errors);
     if (spill_delivered == 0 || wb_delivered == 0 || stall_holds == 0 || aborts < 10 || abort_deliveries == 0 || resets == 0) begin
       fail("coverage short");
