@@ -17,19 +17,25 @@ KEY_LANES      ?=
 PART_THREADS   := 8
 TOP_THREADS    := 4
 
-PART_STAGES    := 1_floorplan 2_scan_swap 3_macros 4_taps 5_grid 6_pins 7_global_place 8_repair 9_detail_place
-TOP_STAGES     := 1_floorplan 2_scan_swap 3_macros 4_taps 5_grid 6_pins 7_global_place 8_repair 9_detail_place
+PLACE_STAGES   := 1_floorplan 2_scan_swap 3_macros 4_taps 5_grid 6_pins 7_global_place 8_repair 9_detail_place
+ROUTE_STAGES   := 10_cts 11_cts_repair 12_global_route 13_route_repair 14_detail_route 15_antenna 16_fill eco 17_final
+PART_STAGES    := $(PLACE_STAGES) $(ROUTE_STAGES)
+TOP_STAGES     := $(PLACE_STAGES) $(ROUTE_STAGES)
+CLOCK_MODES    := full_bin reduced_bin
 VIEW_CORNERS   := SS TT FF
 PART_VIEWS     := $(foreach corner,$(VIEW_CORNERS),build/nhe_part/views/nhe_part_$(corner).lib)
 
-# The top takes the partition's abstract and slow timing view.
+# The top takes the partition's abstract, its slow and fast timing views and
+# its GDS, all from the partition's final layout.
 nhe_top_SYNTH_INPUTS  := build/nhe_part/views/nhe_part_SS.lib
-nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib
+nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib \
+                         build/nhe_part/views/nhe_part_FF.lib
 
 include tools/tools.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
-        check-floorplan picture-part cts route gds signoff ci clean
+        check-floorplan picture-part cts route final gds views eco clocks signoff \
+        signoff-part signoff-top equiv ci ci-flow clean
 
 all: place-part
 
@@ -55,12 +61,42 @@ $(call level_stages,nhe_top,$(TOP_STAGES))
 place-part: build/nhe_part/9_detail_place.odb
 place-top: build/nhe_top/9_detail_place.odb
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,nhe_part,$(corner),9_detail_place,constraints/nhe_part_views.sdc)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,nhe_part,$(corner),17_final,constraints/nhe_part_views.sdc)))
 views-part: $(PART_VIEWS)
+views: views-part
 
 # The abstract comes with the slow view.
 build/nhe_part/views/nhe_part.lef: build/nhe_part/views/nhe_part_SS.lib
 	@test -f $@ || { echo "views: the slow view's session wrote no $@"; exit 1; }
+
+cts: build/nhe_part/10_cts.odb build/nhe_top/10_cts.odb
+route: build/nhe_part/14_detail_route.odb build/nhe_top/14_detail_route.odb
+eco: build/nhe_part/eco.odb build/nhe_top/eco.odb
+final: build/nhe_part/17_final.odb build/nhe_top/17_final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout streams the final DEF and merges the cells' layouts. The final
+# stage lists the LEF and GDS files that it needs.
+GDS_MERGE      := klayout -zz -r flow/common/gds_merge.py
+
+define gds_rule
+build/$(1)/final/$(1).gds: build/$(1)/17_final.odb flow/common/gds_merge.py
+	$(GDS_MERGE) -rd def=build/$(1)/final/$(1).def -rd top=$(1) -rd files=build/$(1)/final/$(1).layout_files \
+	    -rd out=$$@ > build/$(1)/logs/gds.out 2>&1 || { tail -20 build/$(1)/logs/gds.out; rm -f $$@; exit 1; }
+	@tail -2 build/$(1)/logs/gds.out
+endef
+$(eval $(call gds_rule,nhe_part))
+$(eval $(call gds_rule,nhe_top))
+
+gds: build/nhe_part/final/nhe_part.gds build/nhe_top/final/nhe_top.gds
+
+# ------------------------------------------------------------------------------
+# Clock tree figures
+# ------------------------------------------------------------------------------
+$(foreach level,nhe_part nhe_top,$(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,$(level),$(stage),$(mode))))))
+clocks: $(foreach level,nhe_part nhe_top,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
 
 # The layout tool draws no picture, so OpenROAD draws the placed DEF, and
 # the image is cut to 16 colours to stay small in the repository.
@@ -104,20 +140,46 @@ bench:
 	tb/run_bench.sh
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Equivalence
 # ------------------------------------------------------------------------------
-cts route gds signoff:
-	@echo "$@: not built yet"
-	@exit 1
+KIT_SLOW_LIBS  := $(shell echo 'source flow/kit.tcl; puts [concat [kit_libs SS] $$macro_libs]' | tclsh)
+$(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS)))
+$(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib))
 
-# The flow goes as far as it is built; the later stages fail plainly.
+equiv: build/nhe_part/reports/equiv.rpt build/nhe_top/reports/equiv.rpt
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# One whole run at a time: each takes most of the machine's memory.
+signoff-part: build/nhe_part/final/nhe_part.gds views-part
+	signoff run signoff/nhe_part.toml --out build/signoff/nhe_part
+
+signoff-top: build/nhe_top/final/nhe_top.gds
+	signoff run signoff/nhe_top.toml --out build/signoff/nhe_top
+
+signoff: gds views clocks
+	python3 checks/flow_check.py nhe_part nhe_top
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The flow at full size through detailed routing and the final files of
+# both levels, the routed result held to signoff/pending, and the final
+# netlists proved equal to the RTL.
+ci-flow:
+	$(MAKE) build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb
+	python3 checks/flow_check.py nhe_part nhe_top
+	$(MAKE) equiv
+
 ci:
 	signoff run signoff/nhe_part.toml --only lock,design,bench
 	signoff run signoff/nhe_top.toml --only lock,design,bench
-	$(MAKE) place-part views-part place-top
+	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
-	$(MAKE) route
 
 clean:
 	rm -rf build/nhe_part build/nhe_top

@@ -53,6 +53,17 @@ set macro_lefs [list \
 set kit_rc       $kit_dir/setRC.tcl
 
 # ------------------------------------------------------------------------------
+# Cell layouts
+# ------------------------------------------------------------------------------
+# The SRAMs come with no layout; the merge leaves them empty by name.
+set cell_gds     {}
+foreach vt $vt_flavours {
+    lappend cell_gds $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set gds_allow_empty {fake.*}
+set gds_tech        $kit_dir/KLayout/asap7.lyt
+
+# ------------------------------------------------------------------------------
 # Cells kept out of synthesis and repair
 # ------------------------------------------------------------------------------
 # DFFHQx4 and DFFLQx4 have no scan twin, and clock gates come only from the

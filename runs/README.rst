@@ -27,12 +27,22 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 007  nhe_part  timing repair on placement      -131.6     -112,243     n/a         n/a              n/a    9,086
 008  nhe_part  detailed placement, clean       -145.6     -109,042     +10.5       none, 111%       n/a    9,074
 008  nhe_top   detailed placement, clean       -1,006.6   -111,614     +21.8       3% of die        n/a    64,158
+009  nhe_part  GDS, first route                -141.3     -145,829     +0.6        none             0      n/a
+010  nhe_part  GDS, whole sign-off             -8.4       -53.8        -3.8        none             0      n/a
+011  nhe_part  final files, latest RTL         +1.1       0            -5.1        none             0      9,467
+012  nhe_top   GDS, slack sign-off             -233.6     -85,491      -33.8       none             0      67,410
+013  both      flow check, equivalence         n/a        n/a          n/a         n/a              n/a    n/a
+014  nhe_part  make ci-flow, final files       +0.4       0            +0.8        none             0      n/a
+014  nhe_top   make ci-flow, final files       -238.6     -109,156     +2.9        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
 design: the share of the die whose gcells ask for more than 100% of what
-detailed routing fills with ease, and the worst gcell. No run has been
-routed, so no DRC count exists yet. Area is the cell area that the tool
+detailed routing fills with ease, and the worst gcell. From run 009 on,
+the figures are the flow's final timing on extracted parasitics: WNS and
+TNS at SS, hold at FF, and overflow the global route's (none: no gcell
+over its capacity), and DRC is the router's own marker count on the final
+layout. Area is the cell area that the tool
 reports, SRAMs included, and the partitions' area in the top's figure;
 run 001 gives synthesis area. The hold figures of runs 002 and 004 are a
 clock-gating check on the test clock mux that the constraints of the time
@@ -57,3 +67,13 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``007_repair_trial.rst``: how far timing repair takes the placed partition.
 - ``008_clean_build.rst``: both levels from a clean build folder, with the
   early sign-off checks.
+- ``009_partition_clock_tree.rst``: the partition's clock tree, the SRAM
+  clock pins and the router markers at the east bank column.
+- ``010_partition_signoff.rst``: the routed partition and its whole
+  sign-off run.
+- ``011_partition_latest_rtl.rst``: the partition rebuilt on the latest
+  RTL, flow figures only.
+- ``012_top_routed.rst``: the routed top, its clock trees and its slack
+  sign-off.
+- ``013_flow_check.rst``: the flow check on bad inputs, the equivalence
+  attempt and what CI takes.

@@ -34,6 +34,45 @@ repair_tie_fanout -separation $tie_separation
 estimate_parasitics -placement
 buffer_ports
 
+# buffer_ports leaves out inputs that feed hand-placed cells, such as the
+# channel reset into its reset gate and the clock switch. Every input that
+# switches still needs a buffer of its own at the port.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_name $source]
+    }
+}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$port getName]] >= 0} {
+        continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set unbuffered 0
+    foreach pin [$net getITerms] {
+        if {![regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {$unbuffered} {
+        set loads [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]]]]
+        unset_dont_touch $loads
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name [$port getName]_port -net_name [$port getName]_buffered
+        foreach pattern $hand_cell_patterns {
+            set cells [get_cells -quiet $pattern]
+            if {[llength $cells] > 0} {
+                set_dont_touch $cells
+            }
+        }
+        puts "repair: port buffer added on [$port getName]"
+    }
+}
+
 # A level with a port band keeps the buffers of its south ports there.
 if {[info exists port_band_group]} {
     set block [ord::get_db_block]

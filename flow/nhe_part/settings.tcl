@@ -60,6 +60,11 @@ set bank_columns {
 }
 set macro_halo         2.0
 
+# Signal routing is closed on this layer within this distance of each
+# bank's pin edge.
+set bank_pin_block_layer  M5
+set pin_block_half_width  0.06
+
 # The clock root (switch gates, join and test clock mux) is fixed at the
 # middle of the core, so that the one tree for both functional modes grows
 # from the centre and not from whichever pin pulls hardest.
@@ -139,6 +144,7 @@ set hand_cell_patterns {
     *u_clock_gate.u_*
 }
 set tie_separation     0.5
+set port_buffer        BUFx4_ASAP7_75t_R
 set slew_margin        10
 set cap_margin         10
 
@@ -150,7 +156,70 @@ set picture_width      600
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-# Written from the placed database until the routed one exists. The view
-# constraints define every clock without mode case analysis.
-set view_stage         9_detail_place
+# Written from the final layout and its parasitics. The view constraints
+# define every clock without mode case analysis.
 set views_sdc          constraints/nhe_part_views.sdc
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# From the clock tree on, every step times the slow and the fast corner, so
+# hold is repaired where it is tightest.
+set slow_libs          [concat [kit_libs SS] $macro_libs]
+set fast_libs          [concat [kit_libs FF] $macro_libs]
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# One tree after the test clock mux serves both functional clocks. Trunks
+# run on M4 and M5, and the estimate takes M5's resistance for them.
+set min_clock_layer        M4
+set clock_wire_layer       M5
+set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx12f_ASAP7_75t_SL
+set clock_max_skew         40
+set clock_cluster_size     50
+set clock_cluster_diameter 60
+set clock_macro_pins       [dict create fakeregfile_128x64 {rclk wclk}]
+
+# Each functional mode and the clock that its tree carries. The clock
+# switch's own registers stand before the tree.
+set functional_modes       [dict create full_bin ck_ch reduced_bin clk_bd]
+set tree_exclude           {u_clock_switch.*}
+set block_clock_pins       {}
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+# Hold keeps 15 ps in hand: flat timing across the hierarchy reads hold
+# inside a block some 5 ps worse, and routing moves the rest.
+set setup_margin       0
+set hold_margin        15
+set repair_tns         100
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set route_adjustment   0.25
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+set route_iterations   64
+
+# ------------------------------------------------------------------------------
+# Fill, ECO and final files
+# ------------------------------------------------------------------------------
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells     {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                        FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+                        TAPCELL_ASAP7_75t_R}
+set eco_rounds         3
+set eco_setup_margin   0
+set eco_hold_margin    10
+
+# The partition is a leaf level: no hardened block below it. Its pins are
+# drawn as metal too (datatype 251 to 0), so that the top's wires meet them.
+set block_lefs         {}
+set block_gds          {}
+set gds_pin_copy       251:0

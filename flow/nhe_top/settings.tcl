@@ -134,6 +134,7 @@ set place_seed         1
 # Repair
 # ------------------------------------------------------------------------------
 set tie_separation     0.5
+set port_buffer        BUFx4_ASAP7_75t_R
 set slew_margin        10
 set cap_margin         10
 set hand_cell_patterns {
@@ -149,3 +150,64 @@ set hand_cell_patterns {
 # Picture
 # ------------------------------------------------------------------------------
 set picture_width      1200
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# From the clock tree on, every step times the slow and the fast corner,
+# each with the partition's own view of that corner.
+set part_lib_fast      build/nhe_part/views/nhe_part_FF.lib
+set slow_libs          [concat [kit_libs SS] $macro_libs [list $part_lib]]
+set fast_libs          [concat [kit_libs FF] $macro_libs [list $part_lib_fast]]
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The builder takes each partition's clock pins as sinks with the insertion
+# that the partition's view gives, so island n's tree is padded to the
+# partition's own latency and the clk_bd tree to the partitions' leaves.
+set min_clock_layer        M4
+set clock_wire_layer       M5
+set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx12f_ASAP7_75t_SL
+set clock_max_skew         40
+set clock_cluster_size     50
+set clock_cluster_diameter 60
+set clock_macro_pins       [dict create fakeregfile_128x64 {rclk wclk} fakeregfile_64x64 {rclk wclk}]
+
+# Each functional mode and the clocks that its trees carry. The island
+# switches' own registers stand before the island trees.
+set functional_modes       [dict create \
+                               full_bin    {ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg} \
+                               reduced_bin {clk_bd clk_cfg}]
+set tree_exclude           {u_island?.u_clock_switch.*}
+set block_clock_pins       [dict create nhe_part {ck_ch clk_bd}]
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+set setup_margin       0
+set hold_margin        15
+set repair_tns         100
+
+# ------------------------------------------------------------------------------
+# Global and detailed route
+# ------------------------------------------------------------------------------
+set route_adjustment   0.25
+set route_iterations   64
+
+# ------------------------------------------------------------------------------
+# Fill, ECO and final files
+# ------------------------------------------------------------------------------
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells     {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                        FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+                        TAPCELL_ASAP7_75t_R}
+set eco_rounds         3
+set eco_setup_margin   0
+set eco_hold_margin    10
+
+# The partitions enter the GDS as their own final layout.
+set block_lefs         [list $part_lef]
+set block_gds          [list build/nhe_part/final/nhe_part.gds]
+set gds_pin_copy       ""

@@ -1,0 +1,201 @@
+# ==============================================================================
+# clock_tree.tcl : clock tree with macro clock pins on the register tree
+# ==============================================================================
+
+# Sourced by each level's stage after its settings.
+
+set from_stage 9_detail_place
+source flow/common/open_stage.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock wire estimate
+# ------------------------------------------------------------------------------
+# The kit's estimate for clock wires is far above the M5 that the trunks
+# take, which would make the builder add buffers that it doesn't need.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+# The builder would give the SRAM clock pins a macro tree of their own,
+# clocked well before the registers that talk to them. They are taken off
+# here and hung on the nearest leaf of their own gate's register tree below.
+set lifted {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_macro_pins $master]} {
+        continue
+    }
+    foreach pin_name [dict get $clock_macro_pins $master] {
+        set pin [$inst findITerm $pin_name]
+        set net [$pin getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            error "clock tree: [$inst getName]/$pin_name is not connected"
+        }
+        lappend lifted [list $inst $pin_name [$net getName]]
+        $pin disconnect
+    }
+}
+puts "clock tree: [llength $lifted] macro clock pins lifted"
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+
+# ------------------------------------------------------------------------------
+# Macro clock pins back on the register tree
+# ------------------------------------------------------------------------------
+# From the net that a macro's pins were taken off, the tree is walked
+# through its buffers and inverters to the nets that clock registers. The
+# leaf whose driver stands nearest is copied: a buffer of the same cell on
+# the same parent net, beside the macro, drives the macro's clock pins
+# alone. Its pins (25 fF each) would slow a shared leaf by some 40 ps.
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set clocks_register 0
+        foreach pin [$current getITerms] {
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+                set clocks_register 1
+            }
+        }
+        if {$clocks_register} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+proc box_distance {box x y} {
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+}
+
+# A macro whose pins were on two clocks gets one copy for each.
+set macro_groups {}
+foreach entry $lifted {
+    lassign $entry inst pin_name net_name
+    dict lappend macro_groups [list [$inst getName] $net_name] [list $pin_name $net_name]
+}
+
+set hung 0
+set copy 0
+dict for {key pins} $macro_groups {
+    lassign $key inst_name net_name
+    set inst [$block findInst $inst_name]
+    set first_pin [lindex [lindex $pins 0] 0]
+    set net [$block findNet $net_name]
+    set pin_box [[$inst findITerm $first_pin] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+
+    set best ""
+    set leaf ""
+    foreach candidate [clock_leaf_nets $net] {
+        set driver [net_driver $candidate]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set distance [box_distance [$driver getBBox] $pin_x $pin_y]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set leaf $candidate
+        }
+    }
+
+    # A gate with too few registers for a tree keeps its macro on its own net.
+    if {$leaf eq ""} {
+        foreach entry $pins {
+            lassign $entry pin_name net_name
+            [$inst findITerm $pin_name] connect $net
+            incr hung
+        }
+        puts "clock tree: $inst_name back on [$net getName], which has no tree"
+        continue
+    }
+
+    set driver [net_driver $leaf]
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${inst_name}_clock_buffer_$copy]
+    set macro_net [odb::dbNet_create $block ${inst_name}_clock_$copy]
+    incr copy
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $macro_net
+    foreach entry $pins {
+        lassign $entry pin_name net_name
+        [$inst findITerm $pin_name] connect $macro_net
+        incr hung
+    }
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s (%s) on a copy of %s, leaf driver %.1f um away" \
+        $inst_name [join [lsearch -all -inline -index 0 -subindices $pins *] " "] [$driver getName] [expr {$best / $dbu}]]
+}
+if {$hung != [llength $lifted]} {
+    error "clock tree: [llength $lifted] macro clock pins lifted, $hung hung again"
+}
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Tree reports
+# ------------------------------------------------------------------------------
+set clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_cts -out_file $report_dir/10_cts.rpt
+report_clock_skew -digits 1 > $report_dir/10_skew.rpt
+report_clock_latency -digits 1 > $report_dir/10_latency.rpt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+puts "timing: wns [format %.1f [sta::worst_slack -max]] ps"
+puts "timing: tns [format %.1f [sta::total_negative_slack -max]] ps"
+puts "timing: hold [format %.1f [sta::worst_slack -min]] ps"
+report_design_area
+
+write_db $build_dir/10_cts.odb

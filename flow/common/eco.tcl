@@ -1,0 +1,51 @@
+# ==============================================================================
+# eco.tcl : last hold and slew repair on the routed database
+# ==============================================================================
+
+# Sourced by each level's stage after its settings. The routed design is
+# extracted, repaired, routed again where it changed and extracted again;
+# a round that makes timing worse is taken back by the repair itself.
+
+set ::clock_tree_built 1
+set from_stage 16_fill
+source flow/common/open_stage.tcl
+set_extraction_rules_file $kit_dir/rcx_patterns.rules
+
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+set before_setup [sta::worst_slack -max]
+set before_hold  [sta::worst_slack -min]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
+puts [format "eco: before wns %.1f ps, hold %.1f ps" $before_setup $before_hold]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Fillers go first, so that hold buffers and resized cells find room, and
+# come back once the changed nets are routed.
+remove_fillers
+repair_routed_timing \
+    -rounds $eco_rounds \
+    -setup_margin $eco_setup_margin \
+    -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer]
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------------------
+set violations [route_violations $report_dir/eco_route_drc.rpt]
+puts "route: $violations router violations after the repair"
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_after.rpt
+puts [format "eco: after wns %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db $build_dir/eco.odb
