@@ -438,13 +438,35 @@ A reset of rst_bd_n or of any rst_ch{n}_n during a job (BUSY high) aborts it. Th
 
 - A reset partition drops cmd{n}_valid at once. Every other partition presents no new command from 8 clk_bd cycles
   after the reset is asserted. It may complete the command it was presenting, which holds until cmd{n}_ready.
-- STATUS.ABORTED and DONE are set together, and BUSY cleared, at most 64 clk_bd cycles after the later of two events.
-  These are the release of the last reset and the move of every command that was presented when the abort began.
+- STATUS.ABORTED and DONE are set together, and BUSY cleared, at most 64 clk_bd cycles after the latest of three
+  events. These are the release of the last reset, the move of every command that was presented when the abort began,
+  and the end of every bank clear that was running then.
 - After ABORTED is set, no command is presented until the next START is accepted.
 - DFI beats are ignored from the abort on. No merge word or write-back word of the aborted job reaches a later job.
 - The DRAM tables hold undefined values. The next job is exact.
 
 An abort by rst_bd_n resets every partition, so no acknowledge is awaited and ABORTED and DONE follow its release.
+
+A partition that is not in reset finishes a running bank clear before it acknowledges the abort. The clear ends at
+most 160 clk_bd cycles after the write response of START, as derived below. A partition clock cycle is never longer
+than a clk_bd cycle, so partition cycles are counted as clk_bd cycles.
+
+====================================================================================  ======
+Term                                                                                  Cycles
+====================================================================================  ======
+START request reaches the clk_bd domain and is taken                                  2
+Every switch done (16), its status synchronizer (2) and register (1), state change    20
+ctl_start register                                                                    1
+Partition's synchronizer of ctl_start (2), clock phase (1) and start decode (1)       4
+Bank clear: settling (3), 128 writes, last write (1) and sts_done register (1)        133
+End of the clear after the write response of START                                    160
+====================================================================================  ======
+
+Without a bin change the switch wait is 8 cycles instead of 20, so the clear then ends about 148 cycles after START.
+In a job that is not aborted, the end of the clear sets READY within 4 more clk_bd cycles, through the status
+synchronizer and a register.
+With an abort during the bank clear, ABORTED and DONE can therefore come up to 224 clk_bd cycles after the write
+response of START.
 
 10.3 After a reset ends
 -----------------------

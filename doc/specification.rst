@@ -58,6 +58,7 @@ nhe_sync                Clock-domain crossings     Two-flop synchronizer
 nhe_island              u_island0 to u_island3     Channel n's FIFO ends, stream registers and clock root at the top
 nhe_async_fifo          2 per island               Two-clock FIFO around one SRAM macro
 nhe_sram_64x64          1 per egress FIFO          Wrapper of fakeregfile_64x64
+nhe_stream_pipe         4 ingress, 2 egress        Credit pipeline of clk_bd words between a FIFO column and nhe_sum
 nhe_sum                 u_sum                      Sum of the eight pseudo-channel totals of each bin
 nhe_axi_lite            u_axi                      AXI4-Lite port and configuration registers
 nhe_job_ctl             u_job                      Job registers, switch sequence, handshake and abort
@@ -189,6 +190,28 @@ word can never shift a total onto another bin.
 The ingress FIFOs (128 words) absorb the skew between partitions whose merges start apart, and back-pressure on
 mg_ready stalls a merge that runs ahead. The egress FIFO (64 words) absorbs the home channel's command back-pressure.
 
+The FIFOs' clk_bd ends stand in the two columns at the die edges and nhe_sum in the middle of the strip, so the words
+between them travel through credit pipelines (nhe_stream_pipe). Each ingress FIFO has its own pipeline to nhe_sum, and
+each column has one egress pipeline from nhe_sum, which carries the home channel's words. At the column end ctl_home
+steers each word into the home channel's egress FIFO. A pipeline has the parts below.
+
+=====================  ==============================================================================================
+Part                   Function
+=====================  ==============================================================================================
+Credit counter         At the source end. Starts at the buffer depth, falls by one for each word sent and rises by one
+                       for each credit that returns. The source sends only while a credit is held
+Forward stages         Two registers of valid and data from the source end to the far end
+Buffer                 Six words at the far end, read in arrival order by the sink's own valid/ready handshake
+Return stages          Two registers that carry a credit back for each word that the sink takes
+=====================  ==============================================================================================
+
+A credit is away for two cycles out, one in the buffer, two back and one in the counter, so a buffer of 2 x 2 + 2 = 6
+words keeps the stream at one word a cycle. Every word arrives at a free buffer place, because the source holds at most
+as many words in flight as the buffer has free places. No ready crosses the die in one cycle, since the source reads
+only its own counter. A word reaches the sink three cycles after it is sent. The job's flush and the clk_bd reset clear
+every stage, the buffer and the counter together with nhe_sum. Simulation assertions check that no word arrives at a
+full buffer and that the counter never exceeds the buffer depth.
+
 
 4 Job Control
 =============
@@ -220,7 +243,8 @@ A reset of rst_bd_n or of any rst_ch{n}_n during a job aborts it. nhe_job_ctl se
 raises ctl_abort to every partition. A partition that sees ctl_abort stops intake, merge and write-back, lets the
 command port finish the command it presents, and holds its spill queues in flush from the abort until the
 acknowledge, so that an offer made late with a fresh credit is dropped too. It raises sts_done as the acknowledge once
-its pipelines are empty, no offer is in flight, the queues are empty and no command is presented. nhe_job_ctl waits for the acknowledge of every partition not in reset and for the end of
+its pipelines are empty, no offer is in flight, the queues are empty, no command is presented and any bank clear under
+way has ended. A clear is never cut short, so an abort during the clear is acknowledged only at its end. nhe_job_ctl waits for the acknowledge of every partition not in reset and for the end of
 every reset. It then flushes nhe_sum and all eight FIFOs, sets ABORTED and DONE, and lowers ctl_start and ctl_abort.
 Because the flush waits for the acknowledges, a merge word sent before the abort can no longer enter a FIFO after it.
 The bounds that verification checks are in Tomato-NHE Interface Specification, section 10.
@@ -453,8 +477,12 @@ Channel 1's and 2's wires are the longest, about 185 um from the middle of the p
 plus up to 35 um down the column. With the flow's RC settings for M6 (11.9 Ω/um, 0.176 fF/um) 220 um is about 2.6 kΩ
 and 39 fF, some 40 ps of wire delay, and about 100 ps at SS with drivers and one repeater. Against 666.7 ps less 20 ps
 uncertainty, 60 ps of allowed skew between the partition's and the island's leaves, about 50 ps clock-to-output and 20
-ps setup, that leaves roughly 400 ps of margin. The clk_bd buses between the columns and nhe_sum (about 260 um) get a
-full 1 ns cycle with a register at each end.
+ps setup, that leaves roughly 400 ps of margin.
+
+The clk_bd buses between the columns and nhe_sum run up to about 260 um, from a die edge to the middle of the strip.
+Each goes through a credit pipeline of section 3.5, with two register stages forward and two back, so the placer can
+split its wire into three segments of about 90 um, each with a full 1 ns cycle. The ready of a plain register slice would
+cross the whole distance in one cycle, which the returning credit avoids.
 
 7.4 Block pins and layers
 -------------------------
@@ -601,9 +629,10 @@ The clear at START keeps them from reaching a count. The SRAMs are not tested by
 12.1 Testbench
 --------------
 
-The self-checking bench instantiates nhe_top and drives only its ports. It runs in the simulator in two-state and in
-four-state, picks a run by +test and +seed, and ends each run with BENCH PASS or BENCH FAIL under a watchdog. Its
-runs are listed below. None has been run yet.
+The self-checking bench instantiates nhe_top and drives only its ports. It is written to run in the simulator in
+two-state and in four-state, picks a run by +test and +seed, and ends each run with BENCH PASS or BENCH FAIL under a
+watchdog. Its runs are listed below. The two-state runs are made by tb/run_bench.sh, which builds the bench at
+KEY_LANES 4, 3 and 2. The four-state runs have not been made yet.
 
 =================  ====================================================================================================
 Run                Content
@@ -623,9 +652,13 @@ resets             Each reset alone and together at its minimum length, in mid-t
 axi_errors         Every SLVERR case, writes to job registers in mid-job, rst_cfg_n in mid-job in each bin
 abort              Each reset in each job phase, with partition 1 holding spills behind a slow cmd_ready. Checks the
                    abort bounds, no command after ABORTED, and an exact next job
-lanes2, lanes3     Builds with KEY_LANES of 2 and 3. A paced stream is exact, an unpaced one sets OVERRUN with every
-                   bin at most its true value
+keycount           Key counts around a beat boundary (1,021 to 1,024, 3, 1 and 0) with known keys after the column
+lanes              A paced stream is exact, an unpaced one sets OVERRUN below four lanes with every bin at most its true
+                   value
+scan               Scan shift with random data, then a reset and an exact job
 =================  ====================================================================================================
+
+The builds with KEY_LANES of 2 and 3 run lanes, keycount and workload_full.
 
 12.2 Reference model and bench models
 -------------------------------------

@@ -269,13 +269,35 @@ module nhe_job_ctl
   // Status
   // ==========================================================================
   // LOST and OVERRUN stay set for the job and clear when the next is taken.
+  // A partition clears its own sticky bits only when it starts the job, so
+  // they are taken from a partition only once its sts_ready has been seen in
+  // this job. Before that they still hold the last job's value.
+  logic [3:0]             part_started;
+  logic [3:0][SLICES-1:0] lost_current;
+  logic [3:0][SLICES-1:0] overrun_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      part_started <= '0;
+    end else if (ctl_start) begin
+      part_started <= part_started | ready_seen;
+    end
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      lost_current[channel]    = lost_seen[channel] & {SLICES{part_started[channel]}};
+      overrun_current[channel] = overrun_seen[channel] & {SLICES{part_started[channel]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || accept) begin
       status_lost    <= '0;
       status_overrun <= '0;
     end else begin
-      status_lost    <= status_lost | lost_seen;
-      status_overrun <= status_overrun | overrun_seen;
+      status_lost    <= status_lost | lost_current;
+      status_overrun <= status_overrun | overrun_current;
     end
   end
 
@@ -288,5 +310,19 @@ module nhe_job_ctl
       status_switch_done <= part_switch_seen & island_switch_seen;
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Job values
+  // ==========================================================================
+  // Simulation only. The partitions sample the job values on their own
+  // synchronized ctl_start, and those paths are bounded, not timed, so the
+  // values must hold from one cycle before ctl_start rises until it falls.
+  a_job_values_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    (ctl_start || start_next) |-> $stable({ctl_bin_sel, ctl_home, ctl_hash_mult, ctl_key_count}))
+    else $error("nhe_job_ctl: job values changed while ctl_start is high or about to rise");
+  c_job_values_held: cover property (@(posedge clk) disable iff (!rst_n)
+    ctl_start && !start_next);
+`endif
 
 endmodule

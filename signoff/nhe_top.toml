@@ -84,6 +84,49 @@ gds  = "build/nhe_part/final/nhe_part.gds"
 lib  = { slow = "build/nhe_part/views/nhe_part_SS.lib", typical = "build/nhe_part/views/nhe_part_TT.lib", fast = "build/nhe_part/views/nhe_part_FF.lib" }
 
 # ------------------------------------------------------------------------------
+# Benches at KEY_LANES 2 and 3
+# ------------------------------------------------------------------------------
+# The top-level bench built at the two smaller lane counts that the
+# specification accepts, with the runs whose outcome depends on the count:
+# the paced and unpaced streams, the last-beat masking and the workload.
+
+[[extra_bench]]
+top       = "nhe_tb"
+files     = ["tb/cells/AND2x2_ASAP7_75t_R.sv",
+             "tb/cells/AO22x2_ASAP7_75t_R.sv",
+             "tb/cells/ICGx1_ASAP7_75t_R.sv",
+             "tb/cells/INVx2_ASAP7_75t_R.sv",
+             "tb/cells/OR2x2_ASAP7_75t_R.sv",
+             "model/nhe_ref_pkg.sv",
+             "tb/nhe_tb_pkg.sv",
+             "tb/nhe_tb_sequencer.sv",
+             "tb/nhe_tb_phy.sv",
+             "tb/nhe_tb_axi_master.sv",
+             "tb/nhe_tb_switch_check.sv",
+             "tb/nhe_tb.sv"]
+timescale = "1ns/1ps"
+defines   = ["NHE_KEY_LANES=2"]
+plusargs  = ["+test=lanes", "+test=keycount", "+test=workload_full"]
+
+[[extra_bench]]
+top       = "nhe_tb"
+files     = ["tb/cells/AND2x2_ASAP7_75t_R.sv",
+             "tb/cells/AO22x2_ASAP7_75t_R.sv",
+             "tb/cells/ICGx1_ASAP7_75t_R.sv",
+             "tb/cells/INVx2_ASAP7_75t_R.sv",
+             "tb/cells/OR2x2_ASAP7_75t_R.sv",
+             "model/nhe_ref_pkg.sv",
+             "tb/nhe_tb_pkg.sv",
+             "tb/nhe_tb_sequencer.sv",
+             "tb/nhe_tb_phy.sv",
+             "tb/nhe_tb_axi_master.sv",
+             "tb/nhe_tb_switch_check.sv",
+             "tb/nhe_tb.sv"]
+timescale = "1ns/1ps"
+defines   = ["NHE_KEY_LANES=3"]
+plusargs  = ["+test=lanes", "+test=keycount", "+test=workload_full"]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 # Reset-status synchronizers: START sees each domain's raw reset through

@@ -272,8 +272,11 @@ module nhe_tb;
   // START path, the switch-done synchronizer and one STATUS read.
   localparam int SWITCH_LIMIT_CYCLES = 16 + 24;
 
-  // Abort bound: 64 clk_bd cycles, plus one STATUS read of up to 12 ns
+  // Abort bound: 64 clk_bd cycles, plus one STATUS read of up to 12 ns. A bank clear
+  // under way when the abort begins ends at most 160 clk_bd cycles after the write
+  // response of START, and that end counts as one of the events.
   localparam realtime ABORT_LIMIT = 64.0 + 12.0;
+  localparam realtime CLEAR_LIMIT = 160.0;
 
   string       test_name;
   int unsigned seed;
@@ -282,6 +285,7 @@ module nhe_tb;
   logic        last_full_bin;
   int          jobs_passed;
   int          jobs_aborted;
+  realtime     start_response_time;
   longint      figure_keys;
   longint      figure_cycles;
 
@@ -537,6 +541,7 @@ module nhe_tb;
       switch_pending = 1'b1;
     end
     u_axi.write(REG_CTRL, 32'd1, 4'hF, response);
+    start_response_time = $realtime;
     if (response !== RESP_OKAY) begin
       switch_pending = 1'b0;
       job_open = 1'b0;
@@ -574,6 +579,10 @@ module nhe_tb;
         end
         if (!status[STATUS_BUSY]) begin
           fail("READY without BUSY");
+        end
+        if ($realtime - start_response_time > CLEAR_LIMIT + 16.0) begin
+          fail($sformatf("READY read %0.1f ns after the write response of START",
+                         $realtime - start_response_time));
         end
         switch_pending = 1'b0;
         ready = 1'b1;
@@ -913,10 +922,13 @@ module nhe_tb;
     for (int n = 0; n < CHANNELS; n++) begin
       if (last_accept[n] > last_move) last_move = last_accept[n];
     end
+    if (start_response_time + CLEAR_LIMIT > last_move) begin
+      last_move = start_response_time + CLEAR_LIMIT;
+    end
     if (!status[STATUS_DONE]) begin
       fail($sformatf("%s in phase %0d: no DONE after the abort", reset_name(which), phase));
     end else if ($realtime - last_move > ABORT_LIMIT) begin
-      fail($sformatf("%s in phase %0d: DONE read %0.1f ns after the release and the last command move",
+      fail($sformatf("%s in phase %0d: DONE read %0.1f ns after the release, the last command move and the clear",
                      reset_name(which), phase, $realtime - last_move));
     end
     stop_streams();

@@ -38,6 +38,7 @@ module nhe_tb_switch_check
       ck_edge[n] = -1.0;
       reset_edge[n] = -1.0;
       last_change[n] = -1.0;
+      last_command[n] = '0;
       changes_full[n] = 0;
       changes_reduced[n] = 0;
     end
@@ -63,12 +64,20 @@ module nhe_tb_switch_check
   // The switch output is inside the partition. Every command output is launched by it, so
   // each change of one must fall on an edge of the selected source alone, and two changes
   // closer than half the faster period mean a short pulse.
-  function automatic void command_changed(int n);
+  // Write, address and data are ignored while no command is presented before or after
+  // the change. The partition may clear them at an edge of its old source, for example
+  // when its own reset takes hold as its switch starts to move after START.
+  logic [76:0] last_command [4];
+
+  function automatic void command_changed(int n, logic [76:0] command);
     realtime now;
     bit      on_ck;
     bit      on_bd;
+    bit      presented;
     now = $realtime;
-    if (in_reset[n] || now == reset_edge[n]) begin
+    presented = command[76] !== 1'b0 || last_command[n][76] !== 1'b0;
+    last_command[n] = command;
+    if (in_reset[n] || now == reset_edge[n] || !presented) begin
       return;
     end
     on_ck = (now == ck_edge[n]);
@@ -91,10 +100,10 @@ module nhe_tb_switch_check
     last_change[n] = now;
   endfunction
 
-  always @(command_0) command_changed(0);
-  always @(command_1) command_changed(1);
-  always @(command_2) command_changed(2);
-  always @(command_3) command_changed(3);
+  always @(command_0) command_changed(0, command_0);
+  always @(command_1) command_changed(1, command_1);
+  always @(command_2) command_changed(2, command_2);
+  always @(command_3) command_changed(3, command_3);
 
   // ==========================================================================
   // Switch done in time
