@@ -111,8 +111,12 @@ set_output_delay {*}$clk_cfg_at -min 0          [get_ports cfg_* -filter "direct
 set scan_clk_at [at_mean_arrival scan_clk]
 set scan_delay  [expr {0.5 * $scan_clk_period}]
 
-# scan_mode is static, set before any clock starts, so it gets no input
-# delay and its clock gating checks at the test clock muxes stay untimed.
+# scan_mode is static, set before any clock starts. It is launched on
+# scan_clk only so that a bound holds its wires short; the bound replaces
+# the clock relation, and its hold checks at the test clock muxes are cut.
+set_input_delay  0 -clock scan_clk [get_ports scan_mode]
+set_max_delay    $scan_delay -ignore_clock_latency -from [get_ports scan_mode]
+set_false_path   -hold -from [get_ports scan_mode]
 set_input_delay  {*}$scan_clk_at -max $scan_delay [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$scan_clk_at -min 0           [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_clk_at -max $scan_delay [get_ports scan_out*]
@@ -125,9 +129,17 @@ set async_delay $ck_ch_period
 
 # Every raw reset is asserted asynchronously and released through a reset
 # synchronizer in each domain that it resets.
+# A zero input delay on clk_bd gives the timer a launch for the bound below,
+# which then replaces the clock relation.
+set_input_delay 0 -clock clk_bd [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
 set_max_delay $async_delay -ignore_clock_latency -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
 # The raw resets carry no removal relation to any clock.
 set_false_path -hold -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
+
+# The partition's timing view has no check on its reset and test-mode pins,
+# so the top bounds the wires to them like the ports that feed them.
+set_max_delay $async_delay -ignore_clock_latency -to [get_pins {u_part*/rst_ch_n u_part*/scan_mode}]
+set_false_path -hold -to [get_pins {u_part*/rst_ch_n u_part*/scan_mode}]
 
 # ------------------------------------------------------------------------------
 # Crossings between ck_ch and clk_bd
