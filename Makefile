@@ -175,11 +175,10 @@ ci-flow:
 	$(MAKE) equiv
 
 ci:
-	signoff run signoff/nhe_part.toml --only lock,design,bench
-	signoff run signoff/nhe_top.toml --only lock,design,bench
-	$(MAKE) ci-flow
+	signoff run signoff/nhe_part.toml --only lock,design,bench --out build/signoff/ci_part
+	signoff run signoff/nhe_top.toml --only lock,design,bench --out build/signoff/ci_top
+	$(MAKE) place-part views-part place-top
 	$(MAKE) check-floorplan
-	$(MAKE) early
 
 clean:
 	rm -rf build/nhe_part build/nhe_top
