@@ -3,9 +3,10 @@ Tomato-NHE Design Review
 ========================
 
 The plan of Tomato-NHE was reviewed before design work by working concrete cases through it, and was then fixed. Each
-finding is kept below with its failing case, its severity, the fix taken and the test or run that will cover it. The
-bench run names are those of Tomato-NHE Specification, section 12. None of the covering tests or runs has been run
-yet.
+finding is kept below with its failing case, its severity, the fix taken and the test or run that covers it. The
+bench run names are those of Tomato-NHE Specification, section 12. A covering entry names the run and seed that passed
+in the two-state simulator with KEY_LANES 4 (tb/run_bench.sh, 16 of 16 runs passing), and says "to be run" for what
+has not been run. The four-state runs and the layout and timing checks have not been run for this table.
 
 1 Review of the Architecture Plan
 =================================
@@ -25,52 +26,52 @@ The findings of the review of the architecture plan are listed below.
      - The sequencer's own read-modify-write bursts return on the DFI read port with valid high. A spilling hot-bin job counts about eight false keys per spill and ends early.
      - serious
      - Key qualifier input per pseudo-channel. A beat counts only with valid and key high.
-     - workload_full, with read bursts under a low key qualifier in a spilling hot-bin job. To be run.
+     - workload_full seed 1 and spill_stall seed 1 passed, the latter with read bursts under a low key qualifier in a spilling hot-bin job.
    * - R2
      - Spill tables only receive adds, so a job after one that spilled bin B reads 32,768 too high in B.
      - serious
      - 1,024 spill clears at job start, ahead of every spill.
-     - spill_stall, two back-to-back jobs of which only the first spills. To be run.
+     - spill_stall seed 1 passed, two back-to-back jobs of which only the first spills.
    * - R3
      - A spill absorbed into the entry that the command port already presents under a low cmd_ready is lost, 2^15 counts.
      - serious
      - The command port takes the head entry out of the queue. A later spill of that bin opens a new entry.
-     - spill_stall with cmd_ready low for 0 to 20 cycles, and the command stability assertion. To be run.
+     - spill_stall seed 1 passed, with cmd_ready low for 0 to 20 cycles and the bench's command stability check.
    * - R4
      - With KEY_LANES below 4, back-to-back beats lose keys silently, and per-beat combining at three lanes gives two keys a cycle.
      - serious
      - Key gearbox, a sequencer rate of KEY_LANES beats in 4 cycles, sticky OVERRUN and combining per cycle.
-     - lanes2 and lanes3. To be run.
+     - lanes, keycount and workload_full seed 1 passed in the builds with KEY_LANES 2 and 3. The unpaced stream sets OVERRUN there and leaves every bin at most its true value.
    * - R5
      - A job length in beats counts the unused lanes of the last beat.
      - minor
      - KEY_COUNT in keys per pseudo-channel, with the last beat's extra lanes masked.
-     - workload_full with 4m - 1 keys and a known key after the column. To be run.
+     - workload_full seed 1 (23,999 keys) and keycount seed 1 (1,021 to 1,024, 3, 1 and 0 keys) passed, with a known key after the column.
    * - R6
      - With a toggle handshake, a lone channel reset makes a partition start a phantom job, or hang the job, depending on the job count.
      - serious
      - Four-phase level handshake reset to 0 on both sides. The start detector arms only after ctl_start was seen low. START is refused while a domain is in reset.
-     - resets, each reset alone at its minimum length after odd and even job counts. To be run.
+     - resets seeds 1 to 4 passed, each reset alone at its minimum length after odd and even job counts.
    * - R7
      - A channel reset during the merge hangs nhe_sum, and rst_bd_n during the merge shifts later totals onto wrong bins.
      - serious
      - Abort rule with a flush of nhe_sum and the FIFOs. Egress words carry their bin.
-     - abort and resets, with resets in each cycle of a FIFO transfer. To be run.
+     - abort seeds 1 to 4 and resets seeds 1 to 4 passed, against the abort bound of Tomato-NHE Interface Specification, section 10.2, which counts the end of a running bank clear.
    * - R8
      - Bank SRAMs start undefined, keep an aborted job's counts and take writes in scan shift, so a job counts garbage.
      - serious
      - Every bank is cleared at job start before intake opens.
-     - resets in four states with SRAM models that start at X, and the four-state check after scan shift. To be run.
+     - scan seed 1 passed in two states (scan shift with random data, then reset and an exact job). The four-state runs with SRAM models that start at X are to be run.
    * - R9
      - Live configuration registers drive the switches and job values, so rst_cfg_n in mid-job moves clocks in traffic and zeroes the job.
      - serious
      - Job registers copied at START in the clk_bd domain. Writes to them while busy get SLVERR. The switches follow the job copy.
-     - axi_errors and bin_change. To be run.
+     - axi_errors seed 1 and bin_change seed 1 passed. In bin_change every cover of the switch rules was hit in all eight switches and no assertion fired (checks/switch_cover.sh, seed 1). Each of the four partition and four island switches showed 3 handovers to ck_ch and 2 to clk_bd (c_handover_to_a, c_handover_to_b, c_switch_to_a, c_switch_to_b) and 23 to 25 output pulses during a switch (c_pulse_in_switch).
    * - R10
      - The spill accept inside the increment loop needs about 875 ps against 646 ps at SS.
      - serious
      - A registered spill credit per bank, read by stage 7 from a local flop.
-     - Sign-off timing of nhe_part at SS through the bank loop, and spill_stall with four banks crossing 2^15 in one cycle. To be run.
+     - spill_stall seed 1 passed, with four banks crossing 2^15 in one cycle. Sign-off timing of nhe_part at SS through the bank loop is to be run.
    * - R11
      - Port budgets at the top count from the islands' mean arrival (about 170 ps) while partitions launch at about 380 ps, so cmd outputs miss by about 40 ps.
      - serious
@@ -111,22 +112,22 @@ The cases of a second review of the plan are listed below with the decision take
      - Nothing tells the sequencer when a started job can take keys. A beat during the bank clear is dropped or overwritten, so the job hangs or comes out short, and the PHY cannot tell when ck_ch may stop.
      - serious
      - STATUS.READY, set when every switch is done and every bank cleared. Key beats, and a stop of ck_ch after a change to the reduced bin, only after READY. Beats before intake opens are ignored.
-     - bin_change with junk beats in the window after START and ck_ch stopped after READY. To be run.
+     - bin_change seed 1 passed, with junk beats in the window after START and ck_ch stopped after READY.
    * - D2
      - Spills queued in a partition that is not reset survive an abort and add to the next job's fresh table. A merge word sent before the abort can enter a FIFO after its flush.
      - serious
      - On abort each partition flushes its spill queues and empties its pipelines, then acknowledges. The top flushes and sets DONE only after every acknowledge and the end of every reset.
-     - abort, with spills queued behind a slow cmd_ready in partition 1 when rst_ch0_n aborts. To be run.
+     - spill_stall seed 1 passed, with spills queued behind a held cmd1_ready when rst_ch0_n aborts, and abort seeds 1 to 4 passed.
    * - D3
      - rst_bd_n alone resets the bin select and moves running partitions to another clock, so a command can be taken twice or a partition stops.
      - serious
      - rst_bd_n resets every partition. cmd_valid falls with the reset. A partition stays in reset until its switch is done. The select resets to clk_bd.
-     - resets, rst_bd_n in a full-bin job with a command presented, with the switch assertions. To be run.
+     - resets seeds 1 to 4 passed with the switch assertions compiled in. That the case of rst_bd_n in a full-bin job with a command presented is reached was not checked separately.
    * - D4
      - A read of a word at the edge where another sub-counter of it is written returns undefined data, and forwarding by sub-counter misses it. Streaming keys hit this often.
      - serious
      - Forwarding by word address with whole words, unmasked writes, and an SRAM model that returns X on such a read.
-     - workload_full and spill_stall, bins sharing a word 1 to 3 cycles apart on one bank. To be run.
+     - workload_full seed 1 and spill_stall seed 1 passed, with bins sharing a word 1 to 3 cycles apart on one bank.
    * - D5
      - The top's DFI budget counts from the islands' arrival, which may differ from the partition's by 60 ps, so a path that fails by 38 ps can pass.
      - serious

@@ -673,14 +673,21 @@ Interface Specification, section 7 gives it, and compares it with the reference.
 12.3 Assertions
 ---------------
 
-The bench checks the assertions below.
+The bench and the RTL check the rules below. The bench reaches nothing inside the design, so rules on internal
+signals are concurrent assertions in the RTL itself, compiled for simulation only.
 
-- The switch rules of section 5.2, by a checker bound to nhe_clock_switch.
-- Command outputs stable while cmd_valid is high and cmd_ready low, and cmd_valid low while the channel is in reset.
-- AXI4-Lite handshake rules, and cfg_irq consistent with STATUS.DONE and IRQ_ENABLE.
-- ctl_bin_sel, ctl_home, ctl_hash_mult and ctl_key_count stable while ctl_start is high, by a checker bound to nhe_part.
-  This assertion backs the bounded paths of section 9.5.
-- No spill add before the last spill clear of a job, and no command after ABORTED.
+- The switch rules of section 5.2, by assertions with a cover property each inside nhe_clock_switch. The script
+  checks/switch_cover.sh builds the bench with assertion coverage, runs bin_change and fails unless every cover of
+  every partition and island switch is hit and no assertion fires. The bench also checks at the ports that command
+  outputs change only on edges of the selected source while a command is presented.
+- Command outputs stable while cmd_valid is high and cmd_ready low, cmd_valid low while the channel is in reset, no
+  command while no job runs, and no new command from 8 clk_bd cycles after an abort begins.
+- AXI4-Lite ready low in reset and a response to every access, and cfg_irq consistent with STATUS.DONE and IRQ_ENABLE.
+- ctl_bin_sel, ctl_home, ctl_hash_mult and ctl_key_count stable from one clk_bd cycle before ctl_start rises until it
+  falls, by an assertion in nhe_job_ctl. This assertion backs the bounded paths of section 9.5.
+- No spill add or result write before the spill clears of a job, spill clears in address order, and no command after
+  ABORTED, in the reference model's DRAM checks.
+- No word at a full buffer and no more credits than buffer places in nhe_stream_pipe, and no spill queue overflow.
 
 Besides the bench, the project's own checks run a scan shift simulation through every chain and a short four-state run
 in which no control output is unknown after reset, with SRAM models that start at X. Sign-off runs the bench on the RTL
