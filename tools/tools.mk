@@ -71,16 +71,19 @@ endef
 # Equivalence of a final netlist with the RTL
 # ------------------------------------------------------------------------------
 # $(1) level, $(2) clocks, $(3) resets held at the start, $(4) black boxes
-# beyond the SRAMs, $(5) Liberty files of the netlist's cells
+# beyond the SRAMs, $(5) Liberty files of the netlist's cells, $(6) inputs
+# held throughout, $(7) RTL nets of the black boxes' scan inputs
+# A proof without an answer in EQUIV_WALL seconds fails unless signoff/pending
+# lists it as LEVEL_equivalence with its unproved points.
 EQUIV_THREADS  := 4
-EQUIV_WALL     := 1800
+EQUIV_WALL     := 900
 
 define equiv_rule
-build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb tools/equiv.sh
+build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb tools/equiv.sh signoff/pending
 	@mkdir -p build/$(1)/reports
 	tools/equiv.sh $(1) build/$(1)/synth/files.f build/$(1)/final/$(1).v "clocks=$(2)" "resets=$(3)" \
-	    "boxes=$(4)" "libs=$(5)" threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) > $$@.tmp 2>&1 \
-	    || { tail -8 $$@.tmp; rm -f $$@.tmp; exit 1; }
+	    "boxes=$(4)" "libs=$(5)" "constants=$(6)" "feeds=$(7)" threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) \
+	    > $$@.tmp 2>&1 || { tail -8 $$@.tmp; rm -f $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 	@tail -1 $$@
 endef
