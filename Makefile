@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
         check-floorplan picture-part cts route final gds views eco clocks signoff \
-        signoff-part signoff-top equiv ci ci-flow clean
+        signoff-part signoff-top equiv ci ci-bench ci-flow clean
 
 all: place-part
 
@@ -143,8 +143,10 @@ bench:
 # Equivalence
 # ------------------------------------------------------------------------------
 KIT_SLOW_LIBS  := $(shell echo 'source flow/kit.tcl; puts [concat [kit_libs SS] $$macro_libs]' | tclsh)
-$(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS)))
-$(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib))
+TOP_SCAN_FEEDS := u_part0.scan_in=scan_in[3:0] u_part1.scan_in=scan_in[7:4] \
+                  u_part2.scan_in=scan_in[11:8] u_part3.scan_in=scan_in[15:12]
+$(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,))
+$(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS)))
 
 equiv: build/nhe_part/reports/equiv.rpt build/nhe_top/reports/equiv.rpt
 
@@ -166,19 +168,33 @@ signoff: gds views clocks
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+# The sign-off command's source checks and the flow run side by side: the
+# first takes two threads, the flow the partition's eight.
+ci:
+	@mkdir -p build/ci
+	$(MAKE) -j2 ci-bench ci-flow
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+# Lock, design, bench and mutants at both levels. Each log is kept whole in
+# build/ci and only its verdict is printed, since it runs beside the flow.
+ci-bench:
+	@mkdir -p build/ci
+	signoff run signoff/nhe_part.toml -j 2 --only lock,design,bench,mutants --out build/signoff/ci_part \
+	    > build/ci/signoff_part.log 2>&1 || { tail -40 build/ci/signoff_part.log; exit 1; }
+	@tail -3 build/ci/signoff_part.log
+	signoff run signoff/nhe_top.toml -j 2 --only lock,design,bench,mutants --out build/signoff/ci_top \
+	    > build/ci/signoff_top.log 2>&1 || { tail -40 build/ci/signoff_top.log; exit 1; }
+	@tail -3 build/ci/signoff_top.log
+
 # The flow at full size through detailed routing and the final files of
 # both levels, the routed result held to signoff/pending, and the final
-# netlists proved equal to the RTL.
+# netlists proved equal to the RTL. The layout stages run one at a time at
+# their own thread counts, and the two proofs side by side.
 ci-flow:
-	$(MAKE) build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb
+	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb
 	python3 checks/flow_check.py nhe_part nhe_top
-	$(MAKE) equiv
-
-ci:
-	signoff run signoff/nhe_part.toml --only lock,design,bench --out build/signoff/ci_part
-	signoff run signoff/nhe_top.toml --only lock,design,bench --out build/signoff/ci_top
-	$(MAKE) place-part views-part place-top
-	$(MAKE) check-floorplan
+	$(MAKE) -j2 equiv
 
 clean:
 	rm -rf build/nhe_part build/nhe_top

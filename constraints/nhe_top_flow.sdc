@@ -136,8 +136,9 @@ set_max_delay $async_delay -ignore_clock_latency -from [get_ports {rst_bd_n rst_
 # The raw resets carry no removal relation to any clock.
 set_false_path -hold -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
 
-# The partition's timing view has no check on its reset and test-mode pins,
-# so the top bounds the wires to them like the ports that feed them.
+# The partition's timing view checks its reset and test-mode pins against
+# ck_ch, but both are asynchronous to it, so the top bounds the wires to
+# them like the ports that feed them instead of timing them to an edge.
 set_max_delay $async_delay -ignore_clock_latency -to [get_pins {u_part*/rst_ch_n u_part*/scan_mode}]
 set_false_path -hold -to [get_pins {u_part*/rst_ch_n u_part*/scan_mode}]
 

@@ -34,6 +34,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 013  both      flow check, equivalence         n/a        n/a          n/a         n/a              n/a    n/a
 014  nhe_part  make ci-flow, final files       +0.4       0            +0.8        none             0      n/a
 014  nhe_top   make ci-flow, final files       -238.6     -109,156     +2.9        none             0      n/a
+015  nhe_part  make ci, clean build            -2.8       -7.1         +0.8        n/a              0      9,582
+015  nhe_top   make ci, clean build            -228.5     -74,496      +0.7        n/a              0      67,683
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -77,3 +79,5 @@ netlist, and only the pairs within runs 005 and 006 share one.
   sign-off.
 - ``013_flow_check.rst``: the flow check on bad inputs, the equivalence
   attempt and what CI takes.
+- ``015_ci_clean_build.rst``: the whole CI from a clean build folder, its
+  time by step, the pending rows it needed and both equivalence attempts.

@@ -156,14 +156,28 @@ to     = ["u_reset_sync.*"]
 modes  = ["scan_shift"]
 reason = "the reset synchronizer has no test bypass and is not a scan register"
 
-# Clock switch: each side takes the other side's enable through its own
-# two-flop synchronizer. The select and the raw reset gate the request.
+# Clock switch: each side samples the other side's two enable stages,
+# which step in Gray order, with a two-flop chain on its own source. The
+# first stage of each side also tells the other side that it is active and
+# feeds the done status, which a plain synchronizer does not allow, so the
+# handshake is listed on its reason and checked by the switch's own
+# simulation assertions and the bench's switch check.
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_clock_switch.enable_*"]
-to       = ["u_clock_switch.enable_*"]
-gated_by = ["ctl_bin_sel", "rst_ch_n"]
-reason   = "glitch-free switch handshake between ck_ch and clk_bd"
+scheme = "other"
+from   = ["u_clock_switch.enable_*"]
+to     = ["u_clock_switch.enable_*"]
+reason = "glitch-free switch handshake between ck_ch and clk_bd: each side's Gray-stepped enables are sampled by a two-flop chain on the other source, and their OR is the active flag that holds the other side's request off"
+
+# The raw reset clears the ck_ch side asynchronously, since ck_ch may be
+# stopped, and requests clk_bd through the clk_bd side's first stage. The
+# ck_ch side's clear is released while the clk_bd side is active, so its
+# first stage samples a steady zero.
+[[crossing]]
+scheme = "other"
+from   = ["rst_ch_n"]
+to     = ["u_clock_switch.enable_*"]
+modes  = ["full_bin", "reduced_bin"]
+reason = "asynchronous clear of the switch's ck_ch side, released while the clk_bd side holds its request off, and a reset request sampled by the clk_bd side's two-flop chain"
 
 # The bin select is written only between jobs and is held for the whole job.
 [[crossing]]

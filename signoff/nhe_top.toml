@@ -143,28 +143,40 @@ reason = "raw resets sampled as status by two-flop synchronizers for the START c
 [[crossing]]
 scheme = "reset"
 from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
-to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*", "u_island*.u_clock_switch.enable_*"]
+to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*"]
 modes  = ["full_bin", "reduced_bin"]
-reason = "each raw reset and the flush reach only reset synchronizers and the clock switch's asynchronously cleared side"
+reason = "each raw reset and the flush reach only reset synchronizers"
 
 # In shift the reset synchronizers run on scan_clk and stay out of the
 # chains, with no bypass, so the functional scheme holds there too.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
-to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*", "u_island*.u_clock_switch.enable_*"]
+to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*"]
 modes  = ["scan_shift"]
 reason = "the reset synchronizers have no test bypass and are not scan registers"
 
-# Island clock switches: each side takes the other side's enable through
-# its own two-flop synchronizer. The job's bin select and the raw channel
-# reset gate the request.
+# Island clock switches: each side samples the other side's two enable
+# stages, which step in Gray order, with a two-flop chain on its own source.
+# The first stage of each side also tells the other side that it is active
+# and feeds the done status, which a plain synchronizer does not allow, so
+# the handshake is listed on its reason and checked by the switch's own
+# simulation assertions and the bench's switch check.
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_island*.u_clock_switch.enable_*"]
-to       = ["u_island*.u_clock_switch.enable_*"]
-gated_by = ["u_job.ctl_bin_sel*", "rst_ch*_n", "rst_bd_n"]
-reason   = "glitch-free switch handshake between ck_ch and clk_bd"
+scheme = "other"
+from   = ["u_island*.u_clock_switch.enable_*"]
+to     = ["u_island*.u_clock_switch.enable_*"]
+reason = "glitch-free switch handshake between ck_ch and clk_bd: each side's Gray-stepped enables are sampled by a two-flop chain on the other source, and their OR is the active flag that holds the other side's request off"
+
+# The raw resets clear each island switch's ck_ch side asynchronously, since
+# ck_ch may be stopped, and request clk_bd through the clk_bd side's first
+# stage. The ck_ch side's clear is released while the clk_bd side is
+# active, so its first stage samples a steady zero.
+[[crossing]]
+scheme = "other"
+from   = ["rst_bd_n", "rst_ch*_n"]
+to     = ["u_island*.u_clock_switch.enable_*"]
+reason = "asynchronous clear of each island switch's ck_ch side, released while its clk_bd side holds its request off, and a reset request sampled by the clk_bd side's two-flop chain"
 
 # The bin select changes only between jobs.
 [[crossing]]
