@@ -183,6 +183,13 @@ set functional_modes       [dict create \
 set tree_exclude           {u_island?.u_clock_switch.*}
 set block_clock_pins       [dict create nhe_part {ck_ch clk_bd}]
 
+# Island roots stand beside their FIFOs, fed from the channel clock port by
+# repeaters in the port band and the column region.
+set pre_tree_script        flow/nhe_top/island_roots.tcl
+set island_port_buffer     BUFx12f_ASAP7_75t_SL
+set island_repeater_step   80.0
+set island_root_inset      2.0
+
 # ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
