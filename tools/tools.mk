@@ -28,12 +28,13 @@ endef
 # Each stage reads the database of the one before and writes its own, so a
 # run restarts from the first stage whose script or settings changed.
 # $(1) level, $(2) stage, $(3) stage before it (empty for the first)
-# A stage depends on the common scripts that it sources, and on those that
-# they source in turn.
+# A stage depends on the common scripts that it sources, on those that they
+# source in turn, and on the level's own scripts named in $(level)_$(stage)_INPUTS
+# (hooks that settings.tcl names and a common script sources).
 common_sources = $(sort $(foreach file,$(shell grep -ho 'flow/common/[a-z_]*\.tcl' flow/$(1)/$(2).tcl 2>/dev/null),$(file) $(shell grep -ho 'flow/common/[a-z_]*\.tcl' $(file) 2>/dev/null)))
 
 define stage_rule
-build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl $(call common_sources,$(1),$(2)) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
+build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl $(call common_sources,$(1),$(2)) $($(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
 	@mkdir -p build/$(1)/logs
 	$(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl \
 	    > build/$(1)/logs/$(2).out 2>&1 || { tail -30 build/$(1)/logs/$(2).out; exit 1; }
