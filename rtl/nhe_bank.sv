@@ -240,7 +240,11 @@ module nhe_bank
   // Word insert
   always_comb begin
     new_word = source_word;
-    new_word[sub_select*COUNTER_WIDTH +: COUNTER_WIDTH] = new_counter;
+    for (int index = 0; index < (1 << SUB_SELECT_WIDTH); index++) begin
+      if (sub_select == SUB_SELECT_WIDTH'(index)) begin
+        new_word[index*COUNTER_WIDTH +: COUNTER_WIDTH] = new_counter;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
