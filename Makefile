@@ -30,6 +30,9 @@ PART_VIEWS     := $(foreach corner,$(VIEW_CORNERS),build/nhe_part/views/nhe_part
 nhe_top_SYNTH_INPUTS  := build/nhe_part/views/nhe_part_SS.lib
 nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib \
                          build/nhe_part/views/nhe_part_FF.lib
+# The top's clock tree stage sources the island root script that its settings
+# name.
+nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl
 
 include tools/tools.mk
 

@@ -36,6 +36,7 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 014  nhe_top   make ci-flow, final files       -238.6     -109,156     +2.9        none             0      n/a
 015  nhe_part  make ci, clean build            -2.8       -7.1         +0.8        n/a              0      9,582
 015  nhe_top   make ci, clean build            -228.5     -74,496      +0.7        n/a              0      67,683
+016  nhe_top   final files, island roots       +0.2       0            +10.6       none             0      67,597
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -81,3 +82,5 @@ netlist, and only the pairs within runs 005 and 006 share one.
   attempt and what CI takes.
 - ``015_ci_clean_build.rst``: the whole CI from a clean build folder, its
   time by step, the pending rows it needed and both equivalence attempts.
+- ``016_island_roots.rst``: island clock roots beside the FIFO columns and
+  the channel clock split at its port.
