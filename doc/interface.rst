@@ -140,7 +140,8 @@ The partition ports obey the rules below.
 - ctl_abort is raised only while ctl_start is high and falls together with it. sts_done then acknowledges the drained
   abort.
 - sts_lost and sts_overrun are cleared when the partition starts a job and are stable while sts_done is high.
-- sts_ready rises at the end of the bank clear and falls when sts_done rises or the partition is reset.
+- sts_ready rises at the end of the bank clear. It stays high through sts_done and falls once the partition has seen
+  ctl_start low and returned to idle, when it sees ctl_abort, or when the partition is reset.
 - ``mg_`` and ``wb_`` are valid/ready streams. A word moves at a rising edge of the partition clock where valid and ready
   are both high. A raised valid and its data hold until the word moves. Ready may fall at any edge. The only
   exceptions are a reset, and an abort, after which the partition may lower mg_valid and drop the word, because the top
