@@ -30,9 +30,9 @@ PART_VIEWS     := $(foreach corner,$(VIEW_CORNERS),build/nhe_part/views/nhe_part
 nhe_top_SYNTH_INPUTS  := build/nhe_part/views/nhe_part_SS.lib
 nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib \
                          build/nhe_part/views/nhe_part_FF.lib
-# The top's clock tree stage sources the island root script that its settings
-# name.
-nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl
+# The top's clock tree stage sources the island root and clk_cfg padding
+# scripts that its settings name.
+nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/cfg_balance.tcl
 
 include tools/tools.mk
 
@@ -167,6 +167,9 @@ signoff: gds views clocks
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
+	$(MAKE) checks
+
+include checks/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -230,6 +230,33 @@ def top_utilization(design, settings, sizes, classes):
     return 100.0 * area / fill
 
 
+def top_region_utilization(design, settings, sizes, classes):
+    """Cells, taps and FIFO macros whose centre lies in the strip or a column region, over those regions."""
+    part_master = settings["part_master"]
+    part_height = sizes[part_master][1]
+    margin_x = float(settings["core_margin_x"])
+    column = float(settings["column_width"])
+    band = float(settings["port_band"])
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    core_top = max(r[1] for r in design["rows"]) + 0.27
+    part_top = band + part_height
+    regions = [
+        (margin_x, part_top, die_x1 - margin_x, core_top),
+        (margin_x, band, margin_x + column, part_top),
+        (die_x1 - margin_x - column, band, die_x1 - margin_x, part_top),
+    ]
+    fill = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in regions)
+    area = 0.0
+    for master, _, x, y, _ in design["components"].values():
+        if master == part_master or classes.get(master, "").startswith("CORE SPACER") or x is None:
+            continue
+        width, height = sizes[master]
+        centre_x, centre_y = x + width / 2, y + height / 2
+        if any(x0 <= centre_x <= x1 and y0 <= centre_y <= y1 for x0, y0, x1, y1 in regions):
+            area += width * height
+    return 100.0 * area / fill
+
+
 def tcl_match(pattern, name):
     """Tcl's string match, where a backslash quotes the next character."""
     expression = ""
@@ -261,7 +288,7 @@ def layer_index(name):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_utilization(level, floorplan, placed, settings, sizes, classes):
+def check_utilization(level, floorplan, placed, settings, sizes, classes, final):
     target = TARGETS[level]["utilization"]
     if abs(float(settings["utilization"]) - target) > 1e-6:
         fail(f"settings utilization {settings['utilization']} is not the specification's {target}")
@@ -272,7 +299,19 @@ def check_utilization(level, floorplan, placed, settings, sizes, classes):
         fail(message)
     else:
         passed(message)
-    notes.append(f"utilization {measure(placed, settings, sizes, classes):.2f}% after placement and repair")
+
+    # A placed top is measured by where its cells stand, so the port band's
+    # buffers stay out of the strip's figure.
+    measure = utilization if level == "nhe_part" else top_region_utilization
+    laid_out = measure(placed, settings, sizes, classes)
+    if not final:
+        notes.append(f"utilization {laid_out:.2f}% after placement and repair")
+        return
+    message = f"utilization {laid_out:.2f}% on the final layout, target {target}% +- {UTILIZATION_TOLERANCE}"
+    if abs(laid_out - target) > UTILIZATION_TOLERANCE:
+        fail(message)
+    else:
+        passed(message)
 
 
 def check_macros(placed, settings, sizes):
@@ -393,7 +432,7 @@ def check_pins(placed, settings, sizes):
             passed(f"{len(members)} capture registers of {side} in the {band} um band under its pins")
 
 
-def check_top_floorplan(placed, settings, sizes):
+def check_top_floorplan(placed, settings, sizes, classes):
     """Partition row, channels, FIFO columns, keep-outs and pins of the top."""
     die_x0, die_y0, die_x1, die_y1 = placed["die"]
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
@@ -479,8 +518,8 @@ def check_top_floorplan(placed, settings, sizes):
     elif intruders > 5:
         fail(f"{intruders} cells in all lie in keep-outs")
 
-    # Port band: taps and the buffers of south ports only, repeaters that
-    # carry a south port's net further counted with them.
+    # Port band: taps, fill and the buffers of south ports only, repeaters
+    # that carry a south port's net further counted with them.
     south_pins = {n for n, p in placed["pins"].items() if p["xy"] and abs(p["xy"][1] - die_y0) < 0.1}
     inst_nets = {}
     for net, pins in placed["nets"].items():
@@ -503,13 +542,14 @@ def check_top_floorplan(placed, settings, sizes):
                         frontier.append(further)
     strangers = [n for n, (cell, _, x, y, _) in placed["components"].items()
                  if y is not None and y < band - 0.27 - 1e-3 and cell not in fifo_masters and cell != part_master
-                 and not cell.startswith("TAPCELL") and n not in port_cells]
+                 and not cell.startswith("TAPCELL") and not classes.get(cell, "").startswith("CORE SPACER")
+                 and n not in port_cells]
     banded = sum(1 for n in port_cells if n in placed["components"]
                  and placed["components"][n][3] is not None and placed["components"][n][3] < band - 0.27 - 1e-3)
     if strangers:
         fail(f"{len(strangers)} cells in the port band are no port buffers, such as {strangers[0]}")
     else:
-        passed(f"the port band holds taps and {banded} port buffers only")
+        passed(f"the port band holds taps, fill and {banded} port buffers only")
 
     # Pins: channel ports under their partition, the rest on the north edge.
     signal_pins = {n: p for n, p in placed["pins"].items() if p["use"] not in ("POWER", "GROUND")}
@@ -650,11 +690,15 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--floorplan", help="DEF of the finished floorplan")
     parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--final", nargs="?", const="", metavar="DEF",
+                        help="check the final layout (default build/LEVEL/final/LEVEL.def) in place of the placed one")
     args = parser.parse_args()
 
     settings_path = Path(f"flow/{args.level}/settings.tcl")
     floorplan_path = Path(args.floorplan or f"build/{args.level}/6_pins.def")
     placed_path = Path(args.placed or f"build/{args.level}/9_detail_place.def")
+    if args.final is not None:
+        placed_path = Path(args.final or f"build/{args.level}/final/{args.level}.def")
     for path in (settings_path, floorplan_path, placed_path):
         if not path.is_file():
             print(f"FAIL {path} is missing")
@@ -689,12 +733,13 @@ def main():
     if unplaced:
         fail(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
 
-    check_utilization(args.level, floorplan, placed, settings, sizes, classes)
+    print(f"note layout under check: {placed_path}")
+    check_utilization(args.level, floorplan, placed, settings, sizes, classes, args.final is not None)
     if args.level == "nhe_part":
         check_macros(placed, settings, sizes)
         check_pins(placed, settings, sizes)
     else:
-        check_top_floorplan(placed, settings, sizes)
+        check_top_floorplan(placed, settings, sizes, classes)
     check_layers(args.level, placed, settings)
     check_scan(placed, settings, directions)
 

@@ -190,6 +190,13 @@ set island_port_buffer     BUFx12f_ASAP7_75t_SL
 set island_repeater_step   80.0
 set island_root_inset      2.0
 
+# The clk_cfg tree is padded at its root to the mean of the top's own clk_bd
+# leaves, since paths between the two clocks are timed as synchronous.
+set post_tree_script       flow/nhe_top/cfg_balance.tcl
+set cfg_delay_buffer       BUFx4f_ASAP7_75t_R
+set cfg_balance_margin     15.0
+set cfg_balance_steps      40
+
 # ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
