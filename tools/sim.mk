@@ -1,0 +1,37 @@
+# ==============================================================================
+# sim.mk : checks that run in poppy
+# ==============================================================================
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+# The scan shift check runs its testbench in poppy, four-state, through this
+# hook. Include this file ahead of checks/scan_shift/scan.mk.
+SCAN_SIMULATOR := tools/scan_sim.sh
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ------------------------------------------------------------------------------
+XCHECK_DIR     ?= build/xcheck
+XCHECK_THREADS := 4
+XCHECK_SOURCES := tools/xcheck.sh checks/xcheck/nhe_xcheck_tb.sv checks/scan_shift/cell_models.sh
+
+$(XCHECK_DIR)/rtl/xcheck.rpt: $(XCHECK_SOURCES) $(wildcard rtl/*.sv) $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv)
+	@mkdir -p $(@D)
+	XCHECK_BUILD=$(XCHECK_DIR) THREADS=$(XCHECK_THREADS) tools/xcheck.sh rtl > $@.tmp 2>&1 \
+	    || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^XCHECK' $@
+
+$(XCHECK_DIR)/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part/17_final.odb build/nhe_top/17_final.odb
+	@mkdir -p $(@D)
+	XCHECK_BUILD=$(XCHECK_DIR) THREADS=$(XCHECK_THREADS) tools/xcheck.sh netlist > $@.tmp 2>&1 \
+	    || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^XCHECK' $@
+
+xcheck-rtl: $(XCHECK_DIR)/rtl/xcheck.rpt
+xcheck-netlist: $(XCHECK_DIR)/netlist/xcheck.rpt
+xcheck: xcheck-rtl xcheck-netlist
