@@ -35,6 +35,9 @@ nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/
 nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/cfg_balance.tcl
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/flat.mk
+include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
         check-floorplan picture-part cts route final gds views eco clocks signoff \
@@ -167,7 +170,7 @@ signoff: gds views clocks
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
-	$(MAKE) checks
+	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion
 
 include checks/checks.mk
 
