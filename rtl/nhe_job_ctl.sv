@@ -318,10 +318,20 @@ module nhe_job_ctl
   // Simulation only. The partitions sample the job values on their own
   // synchronized ctl_start, and those paths are bounded, not timed, so the
   // values must hold from one cycle before ctl_start rises until it falls.
-  a_job_values_stable: assert property (@(posedge clk) disable iff (!rst_n)
+  // From an unknown power-up state the registers mean nothing until reset
+  // has acted once, so the check waits for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_job_values_stable: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (ctl_start || start_next) |-> $stable({ctl_bin_sel, ctl_home, ctl_hash_mult, ctl_key_count}))
     else $error("nhe_job_ctl: job values changed while ctl_start is high or about to rise");
-  c_job_values_held: cover property (@(posedge clk) disable iff (!rst_n)
+  c_job_values_held: cover property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ctl_start && !start_next);
 `endif
 
