@@ -178,21 +178,22 @@ include checks/checks.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The sign-off command's source checks and the flow run side by side: the
-# first takes two threads, the flow the partition's eight.
+# first takes four threads, the flow the partition's eight.
 ci:
 	@mkdir -p build/ci
 	$(MAKE) -j2 ci-bench ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# Lock, design, bench and mutants at both levels. Each log is kept whole in
-# build/ci and only its verdict is printed, since it runs beside the flow.
+# Lock, design, bench, coverage and mutants at both levels. Each log is kept
+# whole in build/ci and only its verdict is printed, since it runs beside the
+# flow.
 ci-bench:
 	@mkdir -p build/ci
-	signoff run signoff/nhe_part.toml -j 2 --only lock,design,bench,mutants --out build/signoff/ci_part \
+	signoff run signoff/nhe_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_part \
 	    > build/ci/signoff_part.log 2>&1 || { tail -40 build/ci/signoff_part.log; exit 1; }
 	@tail -3 build/ci/signoff_part.log
-	signoff run signoff/nhe_top.toml -j 2 --only lock,design,bench,mutants --out build/signoff/ci_top \
+	signoff run signoff/nhe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top \
 	    > build/ci/signoff_top.log 2>&1 || { tail -40 build/ci/signoff_top.log; exit 1; }
 	@tail -3 build/ci/signoff_top.log
 

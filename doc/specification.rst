@@ -607,8 +607,17 @@ give it from the first routed run of each level.
 
 Every functional register is a scan register (SDFHx1_ASAP7_75t_R and its sizes) except those listed below. The
 partition has 4 chains and the top 4, so the block has 20 (scan_in bits 4n+3:4n for partition n and 19:16 for the
-top). Chains are balanced by register count and stitched by location after the first global placement. Their lengths
-will be filled from the first scan insertion of each level.
+top). Chains are balanced by register count and stitched by location after the first global placement. The lengths
+below were traced and shifted in the final netlists of runs 016 and 017 by the project's scan shift check.
+
+==========================  ===========================  ==========================================================
+Chains                      Registers per chain          Inversions
+==========================  ===========================  ==========================================================
+Partition, scan_in[3:0]     2,216, 2,217, 2,216, 2,217   Chains 1 and 3 invert, since the scan register has QN only
+Top, scan_in[19:16]         1,590, 1,590, 1,590, 1,591   Chain 19 inverts
+==========================  ===========================  ==========================================================
+
+The block holds 41,825 scan registers in its 20 chains.
 
 ==========================  ===================  ===================================================================
 Registers                   Where                Reason

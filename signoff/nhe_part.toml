@@ -179,6 +179,15 @@ to     = ["u_clock_switch.enable_*"]
 modes  = ["full_bin", "reduced_bin"]
 reason = "asynchronous clear of the switch's ck_ch side, released while the clk_bd side holds its request off, and a reset request sampled by the clk_bd side's two-flop chain"
 
+# The switch status is decoded from both sides' enable flops and leaves the
+# partition as a level. The top reads it only through a two-flop chain on
+# clk_bd in its job control.
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.enable_*"]
+to     = ["sts_switch_done"]
+reason = "switch-done level decoded from both sides' Gray-stepped enables, which rises only once the other side is fully off and is synchronized on clk_bd at the top before it is read"
+
 # The bin select is written only between jobs and is held for the whole job.
 [[crossing]]
 scheme = "static"
