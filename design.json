@@ -124,6 +124,7 @@
       "+test=workload_reduced",
       "+test=bin_change",
       "+test=spill_stall",
+      "+test=spill_pairs",
       "+test=resets",
       "+test=abort",
       "+test=axi_errors",

@@ -26,6 +26,7 @@ module nhe_tb;
   logic       clk_cfg  = 1'b0;
   logic       scan_clk = 1'b0;
   logic       scan_run = 1'b0;
+  logic       scan_park = 1'b0;
 
   for (genvar n = 0; n < 4; n++) begin : gen_ck
     initial begin
@@ -53,9 +54,9 @@ module nhe_tb;
   initial begin
     forever begin
       #5.0;
-      scan_clk = scan_run;
+      scan_clk = scan_run | scan_park;
       #5.0;
-      scan_clk = 1'b0;
+      scan_clk = scan_park;
     end
   end
 
@@ -399,6 +400,17 @@ module nhe_tb;
   localparam int KIND_HOT     = 1;
   localparam int KIND_SPILL   = 2;
   localparam int KIND_FOUR    = 3;
+  localparam int KIND_PAIR    = 4;
+
+  // KIND_PAIR beats: 8,191 of [Z,Z,Z,Z] leave bank 0 at 32,764 for bin 0 (Z), then 32,767
+  // of [A,.,.,.] leave bank 0 at 32,767 for bin A. Bank 1 reaches 32,766 for Z from
+  // 10,922 of them as [A,Z,Z,Z], or bank 3 reaches 32,767 from all of them as [A,.,.,Z].
+  localparam int PAIR_ZERO_BEATS  = 8191;
+  localparam int PAIR_OTHER_BEATS = 32767;
+  localparam int PAIR_BANK1_BEATS = 10922;
+  localparam int PAIR_A_BEAT      = PAIR_ZERO_BEATS + PAIR_OTHER_BEATS;
+  localparam int PAIR_Z_BEAT      = PAIR_A_BEAT + 9;
+  localparam int PAIR_END_BEAT    = PAIR_Z_BEAT + 40;
 
   typedef struct {
     logic [31:0] hash_mult;
@@ -413,9 +425,52 @@ module nhe_tb;
     bit          early;
   } job_t;
 
+  function automatic int pair_bin(int pc);
+    return 7 + 13 * pc;
+  endfunction
+
+  // Any bin but 0 and A
+  function automatic logic [31:0] pair_filler(int pc, logic [31:0] hash_mult);
+    logic [31:0] key;
+    key = $urandom;
+    while (bin_of(key, hash_mult) inside {0, pair_bin(pc)}) key = $urandom;
+    return key;
+  endfunction
+
+  // KIND_PAIR spills bin A from bank 0, whose add then waits in the command port behind a
+  // held cmd_ready. Bank 0 then opens an entry for bin 0 as the head of the empty queue,
+  // and a second bank offers bin 0 while that entry is still the head: bank 3 one beat
+  // later on odd pseudo-channels, bank 1 two beats later on even ones.
+  function automatic void pair_beat(int pc, int beat, logic [31:0] hash_mult, logic [31:0] zero_key,
+                                    logic [31:0] a_key);
+    logic [31:0] keys [4];
+    bit          bank3;
+    bank3 = (pc % 2 == 1);
+    for (int lane = 0; lane < 4; lane++) keys[lane] = pair_filler(pc, hash_mult);
+    if (beat < PAIR_ZERO_BEATS) begin
+      for (int lane = 0; lane < 4; lane++) keys[lane] = zero_key;
+    end else if (beat <= PAIR_A_BEAT) begin
+      keys[0] = a_key;
+      if (beat < PAIR_A_BEAT && bank3) begin
+        keys[3] = zero_key;
+      end else if (beat < PAIR_ZERO_BEATS + PAIR_BANK1_BEATS && !bank3) begin
+        for (int lane = 1; lane < 4; lane++) keys[lane] = zero_key;
+      end
+    end else if (beat == PAIR_Z_BEAT) begin
+      for (int lane = 0; lane < 4; lane++) keys[lane] = zero_key;
+    end else if (beat == PAIR_Z_BEAT + 1 && bank3) begin
+      keys[3] = zero_key;
+    end else if (beat == PAIR_Z_BEAT + 2 && !bank3) begin
+      for (int lane = 1; lane < 4; lane++) keys[lane] = zero_key;
+    end
+    for (int lane = 0; lane < 4; lane++) stream_keys[pc].push_back(keys[lane]);
+  endfunction
+
   // Beats for KIND_SPILL alternate [B,B,B,B] and [y,B,B,B] three to four, so banks 0 and 1
   // pass 2^15 for bin B within a few beats of each other.
   function automatic void make_stream(int pc, job_t job);
+    logic [31:0] zero_key;
+    logic [31:0] a_key;
     logic [31:0] hot_key;
     logic [31:0] warm_keys [6];
     logic [31:0] four_keys [4];
@@ -433,6 +488,8 @@ module nhe_tb;
       four_keys[lane] = key_for_bin(300 + 11 * lane + (pc % 2), job.hash_mult, $urandom);
     end
     poison = key_for_bin(509, job.hash_mult, $urandom);
+    zero_key = key_for_bin(0, job.hash_mult, $urandom);
+    a_key = key_for_bin(pair_bin(pc), job.hash_mult, $urandom);
 
     // four bins of one bank word, so that each bank sees the word again 1 to 3 beats later
     for (int lane = 0; lane < 4; lane++) begin
@@ -468,6 +525,9 @@ module nhe_tb;
         end
         KIND_FOUR: begin
           for (int lane = 0; lane < 4; lane++) stream_keys[pc].push_back(four_keys[lane]);
+        end
+        KIND_PAIR: begin
+          pair_beat(pc, position / 4, job.hash_mult, zero_key, a_key);
         end
         default: begin
           for (int lane = 0; lane < 4; lane++) stream_keys[pc].push_back($urandom);
@@ -1115,6 +1175,55 @@ module nhe_tb;
     print_figures();
   endtask
 
+  task automatic test_spill_pairs();
+
+    job_t job;
+    watchdog_ns = 60000.0;
+    bring_up();
+    set_ready(READY_RANDOM, 90, 0);
+    job = default_job();
+    job.kind = KIND_PAIR;
+    job.key_count = 4 * PAIR_END_BEAT;
+    job.home = 2;
+
+    // cmd_ready held low from shortly before bin A spills until the pairs are settled
+    fork
+      run_job(job, 1'b1);
+      for (int n = 0; n < CHANNELS; n++) begin
+        fork
+          automatic int channel = n;
+          begin
+            while (!(stream_go[2 * channel] && stream_position[2 * channel] >= 4 * (PAIR_A_BEAT - 100))) begin
+              @(posedge clk_bd);
+            end
+            ready_hold_low[channel] = 1'b1;
+            while (!(stream_position[2 * channel] >= 4 * PAIR_END_BEAT)) @(posedge clk_bd);
+            repeat (100) @(posedge clk_bd);
+            ready_hold_low[channel] = 1'b0;
+          end
+        join_none
+      end
+    join
+
+    // one add for bin A and one coalesced add of two units for bin 0 per pseudo-channel
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (dram[n].spill_adds != 4) begin
+        fail($sformatf("channel %0d: %0d spill adds, expected 4", n, dram[n].spill_adds));
+      end
+      for (int pc_local = 0; pc_local < 2; pc_local++) begin
+        int pc;
+        pc = 2 * n + pc_local;
+        if (dram[n].spill_table[pc_local * BINS] != 2 * SPILL_UNIT ||
+            dram[n].spill_table[pc_local * BINS + pair_bin(pc)] != SPILL_UNIT) begin
+          fail($sformatf("pseudo-channel %0d: spill entries %0d for bin 0 and %0d for bin %0d", pc,
+                         dram[n].spill_table[pc_local * BINS], dram[n].spill_table[pc_local * BINS + pair_bin(pc)],
+                         pair_bin(pc)));
+        end
+      end
+    end
+    print_figures();
+  endtask
+
   task automatic test_resets();
 
     job_t job;
@@ -1387,6 +1496,20 @@ module nhe_tb;
     scan_mode = 1'b0;
     reset_all(5.0);
     run_job(small_job(1000), 1'b1);
+
+    // scan_clk running, then parked high, in both functional modes, which every clock
+    // root must ignore
+    for (int level = 0; level < 2; level++) begin
+      scan_run = (level == 0);
+      scan_park = (level == 1);
+      for (int bin = 0; bin < 2; bin++) begin
+        job = small_job(1000);
+        job.full = bin;
+        run_job(job, 1'b1);
+      end
+    end
+    scan_run = 1'b0;
+    scan_park = 1'b0;
     print_figures();
   endtask
 
@@ -1397,6 +1520,7 @@ module nhe_tb;
       "workload_reduced": test_workload(1'b0);
       "bin_change":       test_bin_change();
       "spill_stall":      test_spill_stall();
+      "spill_pairs":      test_spill_pairs();
       "resets":           test_resets();
       "abort":            test_abort();
       "axi_errors":       test_axi_errors();

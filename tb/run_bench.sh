@@ -14,7 +14,7 @@ seed=${SEED:-1}
 # ----------------------------------------------------------------------------
 # Runs of the default build and of the KEY_LANES builds
 # ----------------------------------------------------------------------------
-runs=(workload_full workload_reduced bin_change spill_stall resets abort axi_errors keycount lanes scan)
+runs=(workload_full workload_reduced bin_change spill_stall spill_pairs resets abort axi_errors keycount lanes scan)
 lane_runs=(lanes keycount workload_full)
 
 passed=0
