@@ -33,6 +33,9 @@ nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/
 # The top's clock tree stage sources the island root and clk_cfg padding
 # scripts that its settings name.
 nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/cfg_balance.tcl
+# The partition's route repair and ECO source its DFI port path script.
+nhe_part_13_route_repair_INPUTS := flow/nhe_part/port_paths.tcl
+nhe_part_eco_INPUTS             := flow/nhe_part/port_paths.tcl
 
 include tools/tools.mk
 include tools/sim.mk

@@ -35,6 +35,14 @@ repair_routed_timing \
     -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer]
+
+# The level's port paths were kept out of the repair and are evened out on
+# the extracted wires, by swaps that keep every footprint.
+if {[info exists port_path_script]} {
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    set port_path_routed 1
+    source $port_path_script
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

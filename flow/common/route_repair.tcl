@@ -18,6 +18,13 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin
+
+# Level's own port paths
+if {[info exists port_path_script]} {
+    set port_path_routed 0
+    source $port_path_script
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

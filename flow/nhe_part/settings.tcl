@@ -197,6 +197,19 @@ set setup_margin       0
 set hold_margin        15
 set repair_tns         100
 
+# The DFI read data passes only buffers on its way to the capture registers.
+# They are SLVT, whose slow-to-fast delay ratio is the lowest of the kit's
+# flavours, so hold padding at FF costs the least setup at SS. Each chain is
+# then evened out between the two margins by size and flavour.
+set port_path_script       flow/nhe_part/port_paths.tcl
+set port_path_ports        {dfi_*}
+set port_path_flavour      SL
+set port_path_barred       {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set port_path_flavours     {SL L R}
+set port_path_sizes        {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f}
+set port_path_setup_margin 4
+set port_path_hold_margin  6
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
