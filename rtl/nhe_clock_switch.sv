@@ -104,8 +104,10 @@ module nhe_clock_switch (
   logic    width_valid;
   logic    level_known;
   int      waited;
+  logic    reset_seen;
 
   initial begin
+    reset_seen  = 1'b0;
     last_from_a = 1'b0;
     last_from_b = 1'b0;
     edge_time   = 0.0;
@@ -113,6 +115,16 @@ module nhe_clock_switch (
     width_valid = 1'b0;
     level_known = 1'b0;
     waited      = 0;
+  end
+
+  // Power-up
+  // Side B has no reset, so from an unknown power-up state both sides may
+  // pass their clocks until reset has cleared side A. The rules hold from
+  // the first reset on.
+  always @(rst_n) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end
   end
 
   // One source at a time
@@ -126,9 +138,9 @@ module nhe_clock_switch (
     last_from_a <= 1'b0;
   end
 
-  a_one_source_a: assert property (@(posedge gated_a) gated_b !== 1'b1)
+  a_one_source_a: assert property (@(posedge gated_a) !reset_seen || gated_b !== 1'b1)
     else $error("nhe_clock_switch: clk_a pulse while clk_b is gated through");
-  a_one_source_b: assert property (@(posedge gated_b) gated_a !== 1'b1)
+  a_one_source_b: assert property (@(posedge gated_b) !reset_seen || gated_a !== 1'b1)
     else $error("nhe_clock_switch: clk_b pulse while clk_a is gated through");
   c_handover_to_a: cover property (@(posedge gated_a) last_from_b);
   c_handover_to_b: cover property (@(posedge gated_b) last_from_a);
@@ -145,7 +157,7 @@ module nhe_clock_switch (
     level_known <= !$isunknown(clk_out);
   end
 
-  a_pulse_width: assert property (@(clk_out) !width_valid || pulse_ps >= MIN_PULSE_PS)
+  a_pulse_width: assert property (@(clk_out) !reset_seen || !width_valid || pulse_ps >= MIN_PULSE_PS)
     else $error("nhe_clock_switch: output pulse of %0d ps", pulse_ps);
   c_pulse_in_switch: cover property (@(clk_out) width_valid && !switch_done && pulse_ps >= MIN_PULSE_PS);
 

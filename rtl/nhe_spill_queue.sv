@@ -397,9 +397,19 @@ module nhe_spill_queue
   // Assertions
   // --------------------------------------------------------------------------
   // The head test of entries opened a cycle earlier relies on the credits
-  // never letting the entries outnumber the slots.
+  // never letting the entries outnumber the slots. From an unknown power-up
+  // state the count means nothing until reset has acted once, so the check
+  // waits for it.
 `ifndef SYNTHESIS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush || !reset_seen)
     ({1'b0, occupied} - {5'b0, pop_taken} + {3'b0, open_total}) <= 6'(SPILL_DEPTH))
     else $error("nhe_spill_queue: more entries than slots");
 `endif
