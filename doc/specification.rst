@@ -641,7 +641,9 @@ The clear at START keeps them from reaching a count. The SRAMs are not tested by
 The self-checking bench instantiates nhe_top and drives only its ports. It is written to run in the simulator in
 two-state and in four-state, picks a run by +test and +seed, and ends each run with BENCH PASS or BENCH FAIL under a
 watchdog. Its runs are listed below. The two-state runs are made by tb/run_bench.sh, which builds the bench at
-KEY_LANES 4, 3 and 2. The four-state runs have not been made yet.
+KEY_LANES 4, 3 and 2. The scan and spill_pairs runs have also passed in the four-state simulator. The other runs have
+not been made in four-state, and the project's own four-state check of unknown outputs after reset stands apart from the
+bench.
 
 =================  ====================================================================================================
 Run                Content
@@ -664,10 +666,16 @@ abort              Each reset in each job phase, with partition 1 holding spills
 keycount           Key counts around a beat boundary (1,021 to 1,024, 3, 1 and 0) with known keys after the column
 lanes              A paced stream is exact, an unpaced one sets OVERRUN below four lanes with every bin at most its true
                    value
-scan               Scan shift with random data, then a reset and an exact job
+spill_pairs        A spill held in the command port by a low cmd_ready, then bin 0 opening the queue's head entry while
+                   bank 1 or bank 3 offers it before it leaves, so that one add of two units goes out per pseudo-channel
+scan               Scan shift with random data, then a reset and an exact job, and jobs in both bins with scan_clk
+                   running and parked high
 =================  ====================================================================================================
 
-The builds with KEY_LANES of 2 and 3 run lanes, keycount and workload_full.
+The builds with KEY_LANES of 2 and 3 run lanes, keycount and workload_full. Every run that streams keys prints the
+throughput as keys per pseudo-channel and cycle, from the keys that the partitions counted over the beats from a job's
+first beat to its last beat whose lanes all hold counted keys. A partly filled last beat and the beats after the column
+are left out, because they carry what the sequencer leaves out, not what the partition takes.
 
 12.2 Reference model and bench models
 -------------------------------------

@@ -537,6 +537,7 @@ module nhe_tb;
     end
 
     // lanes past the count carry a known key that must not be counted
+    counted_keys[pc] = job.key_count;
     total = (job.key_count + 3) / 4 * 4;
     while (stream_keys[pc].size() > total) void'(stream_keys[pc].pop_back());
     for (int unsigned index = job.key_count; index < total; index++) begin
@@ -687,6 +688,7 @@ module nhe_tb;
   task automatic check_tables(logic [31:0] status, input bit count_figure);
     int      mismatches;
     longint  window;
+    longint  partial_keys;
     for (int n = 0; n < CHANNELS; n++) begin
       dram[n].close_job();
       dram[n].check_complete();
@@ -699,12 +701,21 @@ module nhe_tb;
     if (mismatches == 0) begin
       jobs_passed++;
     end
+    // The throughput figure counts the beats whose lanes all hold counted
+    // keys. A partly filled last beat and the beats after the column carry
+    // what the sequencer leaves out, not what the partition takes.
     window = 0;
+    partial_keys = 0;
     for (int pc = 0; pc < PSEUDO_CHANNELS; pc++) begin
-      if (first_beat[pc] >= 0) window += last_beat[pc] - first_beat[pc] + 1;
+      if (first_beat[pc] >= 0 && last_full_beat[pc] >= first_beat[pc]) begin
+        window += last_full_beat[pc] - first_beat[pc] + 1;
+        partial_keys += model.key_count % BEAT_KEYS;
+      end else begin
+        partial_keys += model.key_count;
+      end
     end
     if (count_figure) begin
-      figure_keys += model.observed_keys();
+      figure_keys += model.observed_keys() - partial_keys;
       figure_cycles += window;
     end
     $display("%t job: %0d keys per pc, home %0d, %s bin: %0d keys counted, model %0d, %0d mismatches",

@@ -64,6 +64,9 @@ module nhe_tb_phy
             rddata[32*lane +: 32] = $urandom;
           end
         end
+        if (stream_position[pc] + BEAT_KEYS <= counted_keys[pc]) begin
+          last_full_beat[pc] = phy_cycle[pc];
+        end
         stream_position[pc] += BEAT_KEYS;
         rddata_valid = 1'b1;
         rddata_key = 1'b1;

@@ -56,6 +56,8 @@ package nhe_tb_pkg;
   bit          idle_noise;
   longint      first_beat      [PSEUDO_CHANNELS];
   longint      last_beat       [PSEUDO_CHANNELS];
+  longint      last_full_beat  [PSEUDO_CHANNELS];
+  int unsigned counted_keys    [PSEUDO_CHANNELS];
   longint      key_beats       [PSEUDO_CHANNELS];
   longint      return_beats    [PSEUDO_CHANNELS];
   logic [127:0] return_data    [PSEUDO_CHANNELS][$];
@@ -85,6 +87,7 @@ package nhe_tb_pkg;
     for (int pc = 0; pc < PSEUDO_CHANNELS; pc++) begin
       first_beat[pc] = -1;
       last_beat[pc] = -1;
+      last_full_beat[pc] = -1;
       key_beats[pc] = 0;
       return_beats[pc] = 0;
     end
