@@ -65,7 +65,7 @@ clock_tree_synthesis \
 # From the net that a macro's pins were taken off, the tree is walked
 # through its buffers and inverters to the nets that clock registers. The
 # leaf whose driver stands nearest is copied: a buffer of the same cell on
-# the same parent net, beside the macro, drives the macro's clock pins
+# the same parent net, near the macro, drives the macro's clock pins
 # alone. Its pins (25 fF each) would slow a shared leaf by some 40 ps.
 proc clock_leaf_nets {net} {
     set leaves {}
@@ -115,11 +115,164 @@ proc box_distance {box x y} {
     return [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
 }
 
+# ------------------------------------------------------------------------------
+# Rail vias for the macro clock copies
+# ------------------------------------------------------------------------------
+# A copy draws more current than any other cell on its rails, most of it
+# the switching of the macro clock pins. Beside a bank the rails run past
+# the last strap to the keep-out, and a copy placed at the pin was fed over
+# that dead-end stub and a single via stack. Each copy is therefore fixed
+# over a pair of rail-to-strap vias (one of each supply) that have further
+# vias of their own net on both sides along the same rail. Where no such
+# pair lies within four rows of the pin, the copy stays at the pin.
+proc rail_grid {block} {
+    set rails [dict create]
+    set rail_level 0
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getWireShapeType] ne "FOLLOWPIN"} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                set level [$layer getRoutingLevel]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                dict lappend rails [list $level $type $y] [list [$box xMin] [$box xMax]]
+                if {$level > $rail_level} {
+                    set rail_level $level
+                }
+            }
+        }
+    }
+
+    set vias [dict create]
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getBottomLayer] getRoutingLevel] != $rail_level} {
+                    continue
+                }
+                lassign [$box getViaXY] x y
+                dict lappend vias [list $type $y] $x
+            }
+        }
+    }
+
+    set segments [dict create]
+    dict for {key spans} $rails {
+        lassign $key level type y
+        if {$level == $rail_level} {
+            dict set segments [list $type $y] $spans
+        }
+    }
+    return [list $segments $vias]
+}
+
+# Vias of one supply that stand on a whole rail segment with another via
+# of the same net on either side.
+proc tied_vias {grid type y} {
+    lassign $grid segments vias
+    set key [list $type $y]
+    if {![dict exists $vias $key] || ![dict exists $segments $key]} {
+        return {}
+    }
+    set xs [lsort -integer -unique [dict get $vias $key]]
+    set tied {}
+    foreach span [dict get $segments $key] {
+        lassign $span x0 x1
+        set inside {}
+        foreach x $xs {
+            if {$x >= $x0 && $x <= $x1} {
+                lappend inside $x
+            }
+        }
+        lappend tied {*}[lrange $inside 1 end-1]
+    }
+    return $tied
+}
+
+proc place_on_rail_vias {block grid buffer pin_x pin_y blocked} {
+    set master  [$buffer getMaster]
+    set width   [$master getWidth]
+    set reach   [expr {4 * [$master getHeight]}]
+    set best    ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y0 [$row_box yMin]
+        set y1 [$row_box yMax]
+        if {abs(($y0 + $y1) / 2.0 - $pin_y) > $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set power  [concat [tied_vias $grid POWER $y0] [tied_vias $grid POWER $y1]]
+        set ground [concat [tied_vias $grid GROUND $y0] [tied_vias $grid GROUND $y1]]
+        foreach power_x $power {
+            foreach ground_x $ground {
+                if {abs($power_x - $ground_x) > $width / 2} {
+                    continue
+                }
+                set centre [expr {($power_x + $ground_x) / 2.0}]
+                set x [expr {[$row_box xMin] + round(($centre - $width / 2.0 - [$row_box xMin]) / $site) * $site}]
+                if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+                    continue
+                }
+                set clear 1
+                foreach other $blocked {
+                    lassign $other bx0 by0 bx1 by1
+                    if {$x < $bx1 && $bx0 < $x + $width && $y0 < $by1 && $by0 < $y1} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set cost [expr {abs($centre - $pin_x) + abs(($y0 + $y1) / 2.0 - $pin_y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $x $y0 [$row getOrient]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    lassign $best cost x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    return 1
+}
+
 # A macro whose pins were on two clocks gets one copy for each.
 set macro_groups {}
 foreach entry $lifted {
     lassign $entry inst pin_name net_name
     dict lappend macro_groups [list [$inst getName] $net_name] [list $pin_name $net_name]
+}
+
+set rail_grid [rail_grid $block]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 set hung 0
@@ -171,10 +324,17 @@ dict for {key pins} $macro_groups {
         [$inst findITerm $pin_name] connect $macro_net
         incr hung
     }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s (%s) on a copy of %s, leaf driver %.1f um away" \
-        $inst_name [join [lsearch -all -inline -index 0 -subindices $pins *] " "] [$driver getName] [expr {$best / $dbu}]]
+    if {[place_on_rail_vias $block $rail_grid $buffer $pin_x $pin_y $blocked]} {
+        set box [$buffer getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set spot [format "fixed at (%.3f, %.3f)" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    } else {
+        $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        set spot "at the pin, no tied rail vias within reach"
+    }
+    puts [format "clock tree: %s (%s) on a copy of %s, leaf driver %.1f um away, %s" \
+        $inst_name [join [lsearch -all -inline -index 0 -subindices $pins *] " "] [$driver getName] [expr {$best / $dbu}] $spot]
 }
 if {$hung != [llength $lifted]} {
     error "clock tree: [llength $lifted] macro clock pins lifted, $hung hung again"

@@ -88,10 +88,16 @@ set tap_halo_y         $macro_halo
 set rail_width         0.018
 set rail_pitch         0.54
 set strap_layer        M5
+# The M1 and M2 rails are 18 nm wide, so most of the drop at a strong clock
+# buffer midway between straps lies along the rail. Straps 1.488 um
+# apart (31 M5 tracks) keep every cell within 0.75 um of a via stack. The
+# offset puts the outer strap pairs about 0.4 um inside the rail ends
+# beside the bank columns, because a strap right on the rail end loses its
+# vias to the bank keep-out and leaves a long stub.
 set strap_width        0.12
 set strap_spacing      0.072
-set strap_pitch        2.976
-set strap_offset       1.5
+set strap_pitch        1.488
+set strap_offset       0.381
 set supply_pin_layer   M5
 set ring_width         0.12
 set ring_spacing       0.072
