@@ -4,11 +4,14 @@
 # ==============================================================================
 set -euo pipefail
 
-# Arguments: level, source list file, netlist, then name=value words:
+# Arguments: level, source list file, final netlist, then name=value words:
 # boxes (black boxes), clocks, resets (NAME=VALUE, held at the start),
 # constants (NAME=VALUE, held throughout), feeds (INSTANCE.PIN=NET, the
-# RTL's scan input of a black box), libs (Liberty files), threads,
-# wall (seconds), pending (the list of open items).
+# RTL's scan input of a black box), libs (Liberty files), synth (the words
+# of synth.tcl beyond level, top, files, out and threads), synthesized (the
+# flow's synthesized netlist), x (free or dont_care, for the RTL's x),
+# threads, wall (seconds for each proof), pending (the list of open items)
+# and work (the output folder).
 level=$1
 sources=$2
 netlist=$3
@@ -19,123 +22,167 @@ resets=""
 constants="scan_en=0"
 feeds=""
 libs=""
+synth=""
+synthesized=build/$level/synth/$level.v
+x=free
 threads=4
 wall=900
 pending=signoff/pending
+work=build/$level/equiv
 for word in "$@"; do
     case $word in
-        boxes=*)  boxes="$boxes ${word#boxes=}" ;;
-        clocks=*) clocks=${word#clocks=} ;;
-        libs=*)   libs=${word#libs=} ;;
-        resets=*) resets=${word#resets=} ;;
-        constants=*) constants=${word#constants=} ;;
-        feeds=*)  feeds=${word#feeds=} ;;
-        pending=*) pending=${word#pending=} ;;
-        threads=*) threads=${word#threads=} ;;
-        wall=*)   wall=${word#wall=} ;;
+        boxes=*)       boxes="$boxes ${word#boxes=}" ;;
+        clocks=*)      clocks=${word#clocks=} ;;
+        libs=*)        libs=${word#libs=} ;;
+        resets=*)      resets=${word#resets=} ;;
+        constants=*)   constants=${word#constants=} ;;
+        feeds=*)       feeds=${word#feeds=} ;;
+        synth=*)       synth=${word#synth=} ;;
+        synthesized=*) synthesized=${word#synthesized=} ;;
+        x=*)           x=${word#x=} ;;
+        pending=*)     pending=${word#pending=} ;;
+        threads=*)     threads=${word#threads=} ;;
+        wall=*)        wall=${word#wall=} ;;
+        work=*)        work=${word#work=} ;;
         *) echo "equiv: word '$word' not understood"; exit 1 ;;
     esac
 done
-for file in "$sources" "$netlist"; do
+for file in "$sources" "$netlist" "$synthesized"; do
     test -f "$file" || { echo "equiv: $file is missing"; exit 1; }
 done
 test -n "$clocks" || { echo "equiv: clocks= is missing"; exit 1; }
 test -n "$libs" || { echo "equiv: libs= is missing"; exit 1; }
 test -n "$resets" || { echo "equiv: resets= is missing"; exit 1; }
+test -n "$synth" || { echo "equiv: synth= is missing"; exit 1; }
+case $x in
+    free|dont_care) ;;
+    *) echo "equiv: x=$x is neither free nor dont_care"; exit 1 ;;
+esac
 test -f "$pending" || { echo "equiv: $pending is missing"; exit 1; }
 
 # The checker refuses a path through a symbolic link and inputs in its own
-# folder, so it runs in the real folder with its inputs one folder below.
+# folder, so each proof runs in a real folder with its inputs one below.
 root=$(pwd)
 pending=$(realpath "$pending")
-work=$(realpath -m "build/$level/equiv")
+report_name=$work
+work=$(realpath -m "$work")
 rm -rf "$work"
-mkdir -p "$work/in"
+mkdir -p "$work/rtl/in" "$work/layout/in" "$work/cells/in" "$work/synth"
+
+lib_words=()
+lib_list=""
+for lib in $libs; do
+    case $lib in
+        /*) path=$lib ;;
+        *)  path=$root/$lib ;;
+    esac
+    lib_words+=(--lib "$path")
+    lib_list="$lib_list, '$path'"
+done
+lib_list=${lib_list#, }
+clock_list=$(echo $clocks | sed "s/ /, /g")
+reset_list=$(echo $resets | sed "s/ /, /g; s/=/: /g")
+constant_list=$(echo $constants | sed "s/ /, /g; s/=/: /g")
 
 # ------------------------------------------------------------------------------
 # Reference from the RTL
 # ------------------------------------------------------------------------------
 # The scan outputs are added in layout and tied low in the RTL, so they are
-# taken off the reference and off a copy of the netlist.
-lib_words=()
-for lib in $libs; do
-    case $lib in
-        /*) lib_words+=(--lib "$lib") ;;
-        *)  lib_words+=(--lib "$root/$lib") ;;
-    esac
-done
+# taken off the reference and off the netlist copies.
 box_words=()
 for box in $boxes; do
     box_words+=(--blackbox "$box")
 done
 mapfile -t source_files < <(grep -v '^\s*$' "$sources" | sed "s|^|$root/|")
 gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${source_files[@]}" \
+    --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" "${source_files[@]}" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# The chains are stitched in layout, so a black box's scan input is given
-# back the RTL's net on the copy. With scan_en held low it carries no
-# function, and the chain simulation tests the shift path.
-read -r -a feed_words <<< "$feeds"
-python3 - "$netlist" "$work/in/net.v" "$level" "${feed_words[@]}" <<'PYTHON'
-import re
-import sys
-
-source, target, top = sys.argv[1:4]
-text = open(source).read()
-start = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", text)
-if start is None:
-    sys.exit(f"equiv: no module {top} in {source}")
-header_end = text.index(";", start.end())
-header = text[start.end():header_end]
-header = re.sub(r",\s*scan_out\b", "", header)
-header = re.sub(r"\bscan_out\s*,", "", header)
-body = text[header_end:]
-body, count = re.subn(r"\boutput(\s+\[[0-9]+:[0-9]+\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1)
-if count != 1:
-    sys.exit(f"equiv: no scan_out output in {source}")
-for feed in sys.argv[4:]:
-    place, _, net = feed.partition("=")
-    instance, _, pin = place.rpartition(".")
-    cell = re.search(r"\b" + re.escape(instance) + r"\s*\(", body)
-    if cell is None:
-        sys.exit(f"equiv: no instance {instance} in {source}")
-    cell_end = body.index(");", cell.end())
-    connection = re.compile(r"\." + re.escape(pin) + r"\s*\((\{[^}]*\}|[^()]*)\)")
-    cell_text, count = connection.subn(f".{pin}({net})", body[cell.start():cell_end], count=1)
-    if count != 1:
-        sys.exit(f"equiv: no pin {pin} on {instance} in {source}")
-    body = body[:cell.start()] + cell_text + body[cell_end:]
-open(target, "w").write(text[:start.end()] + header + body)
-PYTHON
+# ------------------------------------------------------------------------------
+# Synthesis stages
+# ------------------------------------------------------------------------------
+# The flow's synthesis is repeated with its stages written, which guide the
+# proof of the synthesized netlist. The stages count only if the repeat
+# gives that netlist byte for byte.
+read -r -a synth_words <<< "$synth"
+gatesyn "$root/tools/equiv_stages.tcl" "$work/rtl/in/stages" level="$level" top="$level" \
+    files="$sources" out="$work/synth" threads="$threads" "${synth_words[@]}" \
+    > "$work/synth/synth.log" 2>&1 || { tail -20 "$work/synth/synth.log"; exit 1; }
+if ! cmp -s "$work/synth/$level.v" "$synthesized"; then
+    echo "EQUIV FAIL $level (the repeated synthesis differs from $synthesized, so its stages do not apply)"
+    exit 1
+fi
+echo "equiv: synthesis repeated with stages, netlist identical to $synthesized"
 
 # ------------------------------------------------------------------------------
-# Job
+# Netlist copies
+# ------------------------------------------------------------------------------
+# The chains are stitched in layout, so a black box's scan input is given
+# back the RTL's net on the final copy. With scan_en held low it carries no
+# function, and the chain simulation tests the shift path.
+read -r -a feed_words <<< "$feeds"
+python3 "$root/tools/equiv_netlist.py" copy "$synthesized" "$work/rtl/in/net.v" "$level"
+python3 "$root/tools/equiv_netlist.py" true "$synthesized" "$work/layout/in/synth.v" "$level"
+python3 "$root/tools/equiv_netlist.py" true "$netlist" "$work/layout/in/final.v" "$level" "${feed_words[@]}"
+
+# ------------------------------------------------------------------------------
+# Flip-flop replacement
+# ------------------------------------------------------------------------------
+# The layout proof reads each flip-flop in a form that stores the true
+# value. One instance of every master of either netlist is proved against
+# its replacement, register by register and from power-up, with the
+# complement allowed as the pairing.
+cat "$synthesized" "$netlist" > "$work/cells/netlists.v"
+python3 "$root/tools/equiv_netlist.py" cells "$work/cells/netlists.v" "$work/cells/in/kit.v" "$work/cells/in/true.v"
+rm -f "$work/cells/netlists.v"
+cat > "$work/cells/job.yaml" <<JOB
+input_paths:
+  - ['in/kit.v']
+  - ['in/true.v']
+verilog_design1_top: flops
+verilog_design2_top: flops
+liberty_files: [$lib_list]
+mode: strict
+registers: paired
+controls: plain
+polarity: either
+clock: [clk]
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: 300
+JOB
+set +e
+(cd "$work/cells" && eqcheck --config job.yaml > eqcheck.out 2>&1)
+status=$?
+set -e
+if [ $status -ne 0 ]; then
+    tail -3 "$work/cells/eqcheck.out"
+    echo "EQUIV FAIL $level (flip-flop replacement not proved, eqcheck exit $status)"
+    exit 1
+fi
+echo "equiv: flip-flop replacement proved"
+
+# ------------------------------------------------------------------------------
+# Jobs
 # ------------------------------------------------------------------------------
 # Several clocks: the control rule is off, so glitches and crossings are not
 # judged here. Shift is held off and test mode too, so the test clock muxes
 # are compared in their functional setting only. The pipeline registers
 # have no reset, so their power-up values are taken as chosen after reset.
-lib_list=""
-for lib in $libs; do
-    case $lib in
-        /*) lib_list="$lib_list, '$lib'" ;;
-        *)  lib_list="$lib_list, '$root/$lib'" ;;
-    esac
-done
-clock_list=$(echo $clocks | sed "s/ /, /g")
-reset_list=$(echo $resets | sed "s/ /, /g; s/=/: /g")
-constant_list=$(echo $constants | sed "s/ /, /g; s/=/: /g")
-cat > "$work/job.yaml" <<JOB
+# The RTL is proved against the synthesized netlist with the stages as
+# hints, and the synthesized netlist against the final one.
+write_job() {
+    local folder=$1 golden=$2 candidate=$3 cells=$4 unknown=$5 hints=$6
+    cat > "$folder/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - [$golden]
+  - [$candidate]
 verilog_design1_top: $level
 verilog_design2_top: $level
-liberty_files: [${lib_list#, }]
+liberty_files: [$lib_list]
 mode: replace
-golden_x: free
-coarse_cells: true
+golden_x: $unknown
+coarse_cells: $cells
 clock: [$clock_list]
 control_rule: off
 constants: {$constant_list}
@@ -147,25 +194,32 @@ report_json: report.json
 log_file: eqcheck.log
 budget_wall_s: $wall
 JOB
-
-cd "$work"
-set +e
-eqcheck --config job.yaml > eqcheck.out 2>&1
-status=$?
-set -e
-tail -5 eqcheck.out
-if [ $status -eq 0 ]; then
-    echo "EQUIV PASS $level"
-    exit 0
-fi
+    if [ -n "$hints" ]; then
+        echo "hints: [$hints]" >> "$folder/job.yaml"
+    fi
+}
+write_job "$work/rtl" "'in/ref.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'" true "$x" "'in/stages'"
+write_job "$work/layout" "'in/synth.v'" "'in/final.v'" false free ""
 
 # ------------------------------------------------------------------------------
-# No answer
+# Proofs
 # ------------------------------------------------------------------------------
-# Only a proof that ran out of time or space may stand as a listed miss, with
-# no more points unproved than its pending row gives. A difference, a refused
-# input or a crash always fails.
-figure=$(python3 - report.json <<'PYTHON'
+# Only a proof that ran out of time or space may stand as a listed miss,
+# with no more points unproved than its pending row gives. A difference, a
+# refused input or a crash always fails.
+prove() {
+    local step=$1 folder=$work/$1 status figure open collected seconds verdict
+    set +e
+    (cd "$folder" && eqcheck --config job.yaml > eqcheck.out 2>&1)
+    status=$?
+    set -e
+    tail -1 "$folder/eqcheck.out" | cut -c1-400
+    if [ $status -eq 0 ]; then
+        seconds=$(python3 -c 'import json,sys; print(round(json.load(open(sys.argv[1]))["resources"]["wall_s"]))' "$folder/report.json")
+        echo "equiv: $level $step proved equal in $seconds s"
+        return 0
+    fi
+    figure=$(python3 - "$folder/report.json" <<'PYTHON'
 import json
 import sys
 
@@ -175,27 +229,36 @@ points = candidate["compare_points"]
 proved = max(report["comparison"]["compare_points_compared"] - points["open"] - points["broken"], 0)
 print(points["collected"] - proved, points["collected"], round(report["resources"]["wall_s"]), report["verdict"])
 PYTHON
-) || { echo "EQUIV FAIL $level (eqcheck exit $status, no report to read)"; exit 1; }
-read -r open collected seconds verdict <<< "$figure"
-echo "equiv: $level exit $status, $verdict, $open of $collected points unproved, $seconds s"
-if [ $status -ne 2 ]; then
-    echo "EQUIV FAIL $level (eqcheck exit $status, build/$level/equiv/eqcheck.out)"
-    exit 1
-fi
+    ) || { echo "EQUIV FAIL $level $step (eqcheck exit $status, no report to read)"; exit 1; }
+    read -r open collected seconds verdict <<< "$figure"
+    if [ $status -ne 2 ]; then
+        echo "equiv: $level $step exit $status, $verdict, $seconds s"
+        echo "EQUIV FAIL $level $step (eqcheck exit $status, $report_name/$step/eqcheck.out)"
+        exit 1
+    fi
+    echo "equiv: $level $step exit $status, $verdict, $open of $collected points unproved, $seconds s"
+    local key="${level}_equivalence" row listed
+    row=$(awk -v key="$key" '$1 == key { $1 = ""; print; exit }' "$pending")
+    if [ -z "$row" ]; then
+        echo "EQUIV FAIL $level $step (no answer, and $pending has no row $key)"
+        exit 1
+    fi
+    listed=$(echo "$row" | grep -o -E '[0-9][0-9,]*' | head -1 | tr -d ',')
+    if [ -z "$listed" ]; then
+        echo "EQUIV FAIL $level $step (the row $key gives no figure)"
+        exit 1
+    fi
+    if [ "$open" -gt "$listed" ]; then
+        echo "EQUIV FAIL $level $step ($open points unproved, more than the $listed that $key lists)"
+        exit 1
+    fi
+    echo "EQUIV MISS $level $step: no answer after $seconds s, $open of $collected points unproved, listed as $key:$row"
+    return 1
+}
 
-key="${level}_equivalence"
-row=$(awk -v key="$key" '$1 == key { $1 = ""; print; exit }' "$pending")
-if [ -z "$row" ]; then
-    echo "EQUIV FAIL $level (no answer, and $pending has no row $key)"
-    exit 1
+result=0
+prove rtl || result=1
+prove layout || result=1
+if [ $result -eq 0 ]; then
+    echo "EQUIV PASS $level"
 fi
-listed=$(echo "$row" | grep -o -E '[0-9][0-9,]*' | head -1 | tr -d ',')
-if [ -z "$listed" ]; then
-    echo "EQUIV FAIL $level (the row $key gives no figure)"
-    exit 1
-fi
-if [ "$open" -gt "$listed" ]; then
-    echo "EQUIV FAIL $level ($open points unproved, more than the $listed that $key lists)"
-    exit 1
-fi
-echo "EQUIV MISS $level: no answer after $seconds s, $open of $collected points unproved, listed as $key:$row"

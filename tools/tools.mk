@@ -34,7 +34,7 @@ endef
 common_sources = $(sort $(foreach file,$(shell grep -ho 'flow/common/[a-z_]*\.tcl' flow/$(1)/$(2).tcl 2>/dev/null),$(file) $(shell grep -ho 'flow/common/[a-z_]*\.tcl' $(file) 2>/dev/null)))
 
 define stage_rule
-build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl $(call common_sources,$(1),$(2)) $($(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
+build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(call common_sources,$(1),$(2)) $($(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth/$(1).v $($(1)_LAYOUT_INPUTS))
 	@mkdir -p build/$(1)/logs
 	$(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl \
 	    > build/$(1)/logs/$(2).out 2>&1 || { tail -30 build/$(1)/logs/$(2).out; exit 1; }
@@ -73,17 +73,21 @@ endef
 # ------------------------------------------------------------------------------
 # $(1) level, $(2) clocks, $(3) resets held at the start, $(4) black boxes
 # beyond the SRAMs, $(5) Liberty files of the netlist's cells, $(6) inputs
-# held throughout, $(7) RTL nets of the black boxes' scan inputs
+# held throughout, $(7) RTL nets of the black boxes' scan inputs, $(8) the
+# synthesis script's words beyond level, top, files, out and threads, $(9)
+# free or dont_care for the RTL's own unknown values
 # A proof without an answer in EQUIV_WALL seconds fails unless signoff/pending
 # lists it as LEVEL_equivalence with its unproved points.
 EQUIV_THREADS  := 4
 EQUIV_WALL     := 900
 
 define equiv_rule
-build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb tools/equiv.sh signoff/pending
+build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb build/$(1)/synth/$(1).v tools/equiv.sh tools/equiv_netlist.py \
+                               tools/equiv_stages.tcl tools/synth.tcl signoff/pending
 	@mkdir -p build/$(1)/reports
 	tools/equiv.sh $(1) build/$(1)/synth/files.f build/$(1)/final/$(1).v "clocks=$(2)" "resets=$(3)" \
-	    "boxes=$(4)" "libs=$(5)" "constants=$(6)" "feeds=$(7)" threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) \
+	    "boxes=$(4)" "libs=$(5)" "constants=$(6)" "feeds=$(7)" "synth=$(8)" x=$(9) \
+	    threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) \
 	    > $$@.tmp 2>&1 || { tail -8 $$@.tmp; rm -f $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 	@tail -1 $$@

@@ -1,0 +1,40 @@
+# ==============================================================================
+# layout_hooks.tcl : layout steps that use laypnr's own commands
+# ==============================================================================
+
+# The flow's stages call these procs where OpenROAD has no single command
+# for the step. Another layout tool needs only this file rewritten.
+
+# ------------------------------------------------------------------------------
+# Congestion estimate
+# ------------------------------------------------------------------------------
+proc layout_routability {report_file} {
+    return [check_routability -allow_congestion -report_file $report_file]
+}
+
+# ------------------------------------------------------------------------------
+# Opens and shorts of the routed wires
+# ------------------------------------------------------------------------------
+proc layout_wiring_faults {} {
+    return [check_wiring]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair on a routed layout
+# ------------------------------------------------------------------------------
+# Each round extracts, repairs setup and hold, and routes the changed nets.
+proc layout_routed_repair {rounds setup_margin hold_margin rules_file bottom_layer top_layer} {
+    repair_routed_timing \
+        -rounds $rounds \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules_file] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# ------------------------------------------------------------------------------
+# Failing endpoints by cause
+# ------------------------------------------------------------------------------
+proc layout_failing_paths {file} {
+    report_failing_paths -format tsv -max_count 200 -file $file
+}
