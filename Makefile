@@ -154,8 +154,8 @@ bench:
 KIT_SLOW_LIBS  := $(shell echo 'source flow/kit.tcl; puts [concat [kit_libs SS] $$macro_libs]' | tclsh)
 TOP_SCAN_FEEDS := u_part0.scan_in=scan_in[3:0] u_part1.scan_in=scan_in[7:4] \
                   u_part2.scan_in=scan_in[11:8] u_part3.scan_in=scan_in[15:12]
-$(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,))
-$(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS)))
+$(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,,sdc=$(PART_SDC) $(if $(KEY_LANES),key_lanes=$(KEY_LANES)),free))
+$(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part/views/nhe_part_SS.lib,dont_care))
 
 equiv: build/nhe_part/reports/equiv.rpt build/nhe_top/reports/equiv.rpt
 

@@ -88,3 +88,10 @@ set tap_distance 25
 set tie_high     {TIEHIx1_ASAP7_75t_R H}
 set tie_low      {TIELOx1_ASAP7_75t_R L}
 set site_name    asap7sc7p5t
+
+# ------------------------------------------------------------------------------
+# Layout tool hooks
+# ------------------------------------------------------------------------------
+# Steps that OpenROAD has no single command for are procs kept with the
+# tool rules.
+source tools/layout_hooks.tcl

@@ -28,7 +28,7 @@ file mkdir $report_dir
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $report_dir/9_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/9_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/9_failing.tsv
+layout_failing_paths $report_dir/9_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_electrical.rpt
 report_design_area > $report_dir/9_area.rpt
 puts "timing: wns [format %.1f [sta::worst_slack -max]] ps"
@@ -43,5 +43,5 @@ write_def $build_dir/9_detail_place.def
 # Congestion estimate
 # ------------------------------------------------------------------------------
 # A trial route of a copy; the saved database has no routes.
-set routable [check_routability -allow_congestion -report_file $report_dir/9_congestion.rpt]
+set routable [layout_routability $report_dir/9_congestion.rpt]
 puts "routability: $routable"

@@ -24,7 +24,7 @@ detailed_route \
 # Checks
 # ------------------------------------------------------------------------------
 set violations [route_violations $report_dir/14_route_check.rpt]
-set opens [check_wiring]
+set opens [layout_wiring_faults]
 puts "route: $violations router violations, $opens wiring faults"
 report_wire_length -summary -detailed_route
 

@@ -29,12 +29,8 @@ puts [format "eco: before wns %.1f ps, hold %.1f ps" $before_setup $before_hold]
 # Fillers go first, so that hold buffers and resized cells find room, and
 # come back once the changed nets are routed.
 remove_fillers
-repair_routed_timing \
-    -rounds $eco_rounds \
-    -setup_margin $eco_setup_margin \
-    -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer]
+layout_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules \
+    $min_route_layer $max_route_layer
 
 # The level's port paths were kept out of the repair and are evened out on
 # the extracted wires, by swaps that keep every footprint.

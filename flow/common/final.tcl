@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 check_placement -verbose
 set violations [route_violations $report_dir/17_route_drc.rpt]
-set opens [check_wiring]
+set opens [layout_wiring_faults]
 set antenna_faults [check_antennas -report_file $report_dir/17_antenna.rpt]
 check_power_grid -net VDD -error_file $report_dir/17_grid_vdd.rpt
 check_power_grid -net VSS -error_file $report_dir/17_grid_vss.rpt
@@ -120,7 +120,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
     > $report_dir/17_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/17_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/17_electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/17_failing.tsv
+layout_failing_paths $report_dir/17_failing.tsv
 foreach corner {slow fast} {
     puts [format "timing: %s wns %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \

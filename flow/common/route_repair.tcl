@@ -38,7 +38,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
     > $report_dir/13_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/13_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/13_electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/13_failing.tsv
+layout_failing_paths $report_dir/13_failing.tsv
 puts "timing: wns [format %.1f [sta::worst_slack -max]] ps"
 puts "timing: tns [format %.1f [sta::total_negative_slack -max]] ps"
 puts "timing: hold [format %.1f [sta::worst_slack -min]] ps"
