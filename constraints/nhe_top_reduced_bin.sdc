@@ -117,8 +117,9 @@ set_max_delay $async_delay -ignore_clock_latency -from [get_ports {rst_bd_n rst_
 set_false_path -hold -from [get_ports {rst_bd_n rst_cfg_n rst_ch*_n}]
 
 # The scan outputs are sampled only in scan shift. In this mode they carry
-# the last register of each chain to a pin that nothing samples.
-set_max_delay $async_delay -ignore_clock_latency -to [get_ports scan_out*]
+# the last register of each chain to a pin that nothing samples, behind the
+# hold buffers of shift, so they are bounded to one clk_bd period.
+set_max_delay $clk_bd_period -ignore_clock_latency -to [get_ports scan_out*]
 # The scan outputs carry no hold relation in this mode.
 set_false_path -hold -to [get_ports scan_out*]
 
