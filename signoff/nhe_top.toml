@@ -137,36 +137,59 @@ from   = ["rst_bd_n", "rst_ch*_n"]
 to     = ["u_job.u_channel_reset_sync.*", "u_axi.u_reset_sync.*"]
 reason = "raw resets sampled as status by two-flop synchronizers for the START check"
 
-# Raw resets and the FIFO flush: asserted asynchronously, released through
-# a two-flop reset synchronizer in each domain. The flush joins the channel
-# reset of both FIFOs of a channel.
+# Raw resets: asserted asynchronously, released through a two-flop reset
+# synchronizer in each domain, FIFO ends included.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
+from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n"]
 to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*"]
 modes  = ["full_bin", "reduced_bin"]
-reason = "each raw reset and the flush reach only reset synchronizers"
+reason = "each raw reset reaches only reset synchronizers"
 
 # In shift the reset synchronizers run on scan_clk and stay out of the
 # chains, with no bypass, so the functional scheme holds there too.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n", "u_job.flush_n*"]
+from   = ["rst_bd_n", "rst_cfg_n", "rst_ch*_n"]
 to     = ["u_bd_reset_sync.*", "u_cfg_reset_sync.*", "u_island*.u_ingress.u_*_reset.*", "u_island*.u_egress.u_*_reset.*"]
 modes  = ["scan_shift"]
 reason = "the reset synchronizers have no test bypass and are not scan registers"
 
-# Island clock switches: each side samples the other side's two enable
-# stages, which step in Gray order, with a two-flop chain on its own source.
-# The first stage of each side also tells the other side that it is active
-# and feeds the done status, which a plain synchronizer does not allow, so
-# the handshake is listed on its reason and checked by the switch's own
-# simulation assertions and the bench's switch check.
+# FIFO flush
+# Each island registers the flush on clk_bd and joins it to its channel
+# reset. In the full bin it crosses into the reset synchronizers of the
+# FIFO ends on ck_ch. In the reduced bin both ends run on clk_bd and the
+# path is timed, so the entry is for the full bin only.
+[[crossing]]
+scheme = "reset"
+from   = ["u_island*.flush_local_n"]
+to     = ["u_island*.u_ingress.u_wr_reset.*", "u_island*.u_egress.u_rd_reset.*"]
+modes  = ["full_bin"]
+reason = "the island's registered flush, ANDed with its channel reset, reaches only the reset synchronizers of the FIFO ends on ck_ch"
+
+# Partition reset pins
+# The check stops at the block's rst_ch_n pin, which is no flip-flop, so
+# the reset scheme cannot be judged here. Inside the block the pin reaches
+# only the reset synchronizer and the clock switch, as the partition's own
+# crossings check finds.
 [[crossing]]
 scheme = "other"
-from   = ["u_island*.u_clock_switch.enable_*"]
+from   = ["rst_bd_n", "rst_ch*_n"]
+to     = ["u_part*.rst_ch_n"]
+reason = "rst_ch{n}_n AND rst_bd_n into the partition's rst_ch_n, which inside the block reaches only its two-flop reset synchronizer and its clock switch's asynchronous clear and reset request"
+
+# Island clock switches: each side samples the other side's two enable
+# stages, which step in Gray order, with a two-flop chain on its own source,
+# and the ck_ch side samples the island's clk_bd select register the same
+# way. The first stage of each side also tells the other side that it is
+# active and feeds the done status, which a plain synchronizer does not
+# allow, so the handshake is listed on its reason and checked by the
+# switch's own simulation assertions and the bench's switch check.
+[[crossing]]
+scheme = "other"
+from   = ["u_island*.u_clock_switch.enable_*", "u_island*.select"]
 to     = ["u_island*.u_clock_switch.enable_*"]
-reason = "glitch-free switch handshake between ck_ch and clk_bd: each side's Gray-stepped enables are sampled by a two-flop chain on the other source, and their OR is the active flag that holds the other side's request off"
+reason = "glitch-free switch handshake between ck_ch and clk_bd: the clk_bd select and each side's Gray-stepped enables are sampled by a two-flop chain on the other source, and their OR is the active flag that holds the other side's request off"
 
 # The raw resets clear each island switch's ck_ch side asynchronously, since
 # ck_ch may be stopped, and request clk_bd through the clk_bd side's first
@@ -177,6 +200,17 @@ scheme = "other"
 from   = ["rst_bd_n", "rst_ch*_n"]
 to     = ["u_island*.u_clock_switch.enable_*"]
 reason = "asynchronous clear of each island switch's ck_ch side, released while its clk_bd side holds its request off, and a reset request sampled by the clk_bd side's two-flop chain"
+
+# Island switch status
+# The done status is decoded from both ck_ch enable stages, so the check
+# sees two ck_ch bits joined ahead of the first stage of its clk_bd
+# synchronizer. The stages step in Gray order, so one bit at most moves at
+# a ck_ch edge and the decode changes once per edge.
+[[crossing]]
+scheme = "other"
+from   = ["u_island*.u_clock_switch.enable_a*"]
+to     = ["u_island*.u_switch_done_sync.*"]
+reason = "switch-done level decoded from the ck_ch side's Gray-stepped enables, which rises only once the other side is fully off, into the island's two-flop synchronizer on clk_bd"
 
 # The bin select changes only between jobs.
 [[crossing]]
@@ -191,12 +225,12 @@ from   = ["u_island*.u_ingress.wr_gray*", "u_island*.u_ingress.rd_gray*", "u_isl
 to     = ["u_island*.u_ingress.u_*_pointer_sync.*", "u_island*.u_egress.u_*_pointer_sync.*"]
 reason = "Gray-coded FIFO pointers, with the data in the SRAM read only behind the synchronized write pointer"
 
-# Partition and island statuses, including the switch-done statuses.
+# Partition statuses, the partition's switch-done status included.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_part*", "u_island*.u_clock_switch.enable_*"]
+from   = ["u_part*"]
 to     = ["u_job.u_status_sync.*"]
-reason = "partition status levels and switch-done statuses taken by a two-flop synchronizer in the clk_bd domain"
+reason = "partition status levels and the partition's switch-done status taken by a two-flop synchronizer in the clk_bd domain"
 
 # Job levels into the partitions: their synchronizers and job registers
 # are inside the partition.
@@ -204,6 +238,26 @@ reason = "partition status levels and switch-done statuses taken by a two-flop s
 scheme = "other"
 from   = ["u_job.ctl_start*", "u_job.ctl_abort*", "u_job.ctl_home*", "u_job.ctl_hash_mult*", "u_job.ctl_key_count*"]
 reason = "ctl_start and ctl_abort enter two-flop synchronizers inside each partition, and the job values are sampled there on the synchronized start, which the partition's own sign-off judges"
+
+# Merge and write-back streams
+# The partition's view relates its stream pins to both clock pins, so the
+# check takes every stream path as a crossing. In each functional mode the
+# partition's switch and the island's switch select the same source, and
+# the SDC disables the view's arcs from the other pin, so the streams are
+# single-clock paths that timing covers.
+[[crossing]]
+scheme = "other"
+from   = ["u_part*.mg_valid", "u_part*.mg_data", "u_part*.wb_ready", "u_island*.merge_live", "u_island*.merge_skid_valid", "u_island*.back_main_valid", "u_island*.back_main_data"]
+to     = ["u_island*.merge_*", "u_island*.back_*", "u_part*.mg_ready", "u_part*.wb_valid", "u_part*.wb_data"]
+modes  = ["full_bin"]
+reason = "partition n and island n both run on ck_ch{n} in the full bin, each through its own switch, and the stream paths are timed from ck_ch{n} to ck_ch{n} with the view's clk_bd arcs disabled"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_part*.mg_valid", "u_part*.mg_data", "u_part*.wb_ready", "u_island*.merge_live", "u_island*.merge_skid_valid", "u_island*.back_main_valid", "u_island*.back_main_data"]
+to     = ["u_island*.merge_*", "u_island*.back_*", "u_part*.mg_ready", "u_part*.wb_valid", "u_part*.wb_data"]
+modes  = ["reduced_bin"]
+reason = "partition n and island n both run on clk_bd in the reduced bin, each through its own switch, and the stream paths are timed from clk_bd to clk_bd with the view's ck_ch arcs disabled"
 
 # ------------------------------------------------------------------------------
 # Scan
