@@ -38,6 +38,7 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 015  nhe_top   make ci, clean build            -228.5     -74,496      +0.7        n/a              0      67,683
 016  nhe_top   final files, island roots       +0.2       0            +10.6       none             0      67,597
 017  nhe_part  GDS, whole sign-off             -2.8       -7.1         +0.8        none             0      9,582
+018  nhe_top   GDS, whole sign-off             +0.1       0            +11.4       none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -87,3 +88,5 @@ netlist, and only the pairs within runs 005 and 006 share one.
   the channel clock split at its port.
 - ``017_partition_signoff.rst``: the partition's whole sign-off on the
   latest RTL, and why the DFI capture window stays shut.
+- ``018_top_signoff.rst``: the top's first whole sign-off, its crossings,
+  scan output bound, gate-level start and IR drop.
