@@ -43,7 +43,7 @@ Figure                        Run 015                Run 016
 ============================  =====================  =====================
 Setup WNS, TNS (flow, final)  -228.5 ps, -74,496     +0.2 ps, 0
 Hold WNS at FF (flow, final)  +0.7 ps                +10.6 ps
-Setup WNS after 11_cts_repair n/a                    -25.8 ps
+Setup WNS after CTS repair    n/a                    -25.8 ps
 Partition ck_ch pin arrival   215 to 360 ps          84.9 to 124.6 ps
 Island register means         n/a                    410.7 to 445.0 ps
 Router markers                0                      0
