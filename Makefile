@@ -43,7 +43,7 @@ include tools/flat.mk
 include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
-        check-floorplan picture-part cts route final gds views eco clocks signoff \
+        check-floorplan picture-part picture-top cts route final gds views eco clocks signoff \
         signoff-part signoff-top equiv ci ci-bench ci-flow clean
 
 all: place-part
@@ -118,6 +118,14 @@ picture-part: build/nhe_part/9_detail_place.odb flow/nhe_part/picture.tcl
 	@mkdir -p doc/images
 	magick build/nhe_part/nhe_part_placed.png -colors 16 -define png:compression-level=9 doc/images/nhe_part_placed.png
 	@ls -l doc/images/nhe_part_placed.png
+
+picture-top: build/nhe_top/final/nhe_top.gds flow/nhe_top/picture_routed.tcl
+	@mkdir -p build/nhe_top/logs
+	$(PICTURE) -log build/nhe_top/logs/picture_routed.log flow/nhe_top/picture_routed.tcl \
+	    > build/nhe_top/logs/picture_routed.out 2>&1 || { tail -20 build/nhe_top/logs/picture_routed.out; exit 1; }
+	@mkdir -p doc/images
+	magick build/nhe_top/nhe_top_routed.png -colors 32 -define png:compression-level=9 doc/images/nhe_top_routed.png
+	@ls -l doc/images/nhe_top_routed.png
 
 # ------------------------------------------------------------------------------
 # Checks
