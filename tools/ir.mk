@@ -1,0 +1,44 @@
+# ==============================================================================
+# ir.mk : static drop sessions of both levels in the layout tool
+# ==============================================================================
+
+IR_THREADS     := 4
+IR_RAILS       := VDD VSS
+
+# Per-instance power of each level, from its sign-off power run (the bench
+# workload at the typical corner).
+IR_POWER_nhe_part ?= build/signoff/nhe_part/power/instances.tsv
+IR_POWER_nhe_top  ?= build/signoff/nhe_top/power/instances.tsv
+
+# The top spreads each partition's current by the partition's power map,
+# which the partition's session of the same rail writes.
+nhe_top_IR_INPUTS = build/nhe_part/ir/$(1).txt
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+# One layout session for each level and rail.
+# $(1) level, $(2) rail
+define ir_rule
+build/$(1)/ir/$(2).txt: build/$(1)/17_final.odb flow/$(1)/ir_check.tcl flow/common/ir_check.tcl \
+                        flow/$(1)/settings.tcl flow/kit.tcl $$(IR_POWER_$(1)) $(call $(1)_IR_INPUTS,$(2))
+	@mkdir -p build/$(1)/ir
+	@test -f $$(IR_POWER_$(1)) || { echo "ir check: no power table $$(IR_POWER_$(1))"; exit 1; }
+	IR_RAIL=$(2) IR_DIR=build/$(1)/ir IR_DATABASE=build/$(1)/17_final.odb IR_POWER=$$(IR_POWER_$(1)) \
+	    IR_THREADS=$$(IR_THREADS) $$(LAYOUT) $$(LAYOUT_FLAGS) -log build/$(1)/ir/$(2).log flow/$(1)/ir_check.tcl \
+	    > build/$(1)/ir/$(2).out 2>&1 || { rm -f $$@; tail -30 build/$(1)/ir/$(2).out; exit 1; }
+	@test -f $$@ || { echo "ir check: the session wrote no $$@"; exit 1; }
+	@grep '^ir: .* worst_drop' build/$(1)/ir/$(2).out
+endef
+
+$(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
+
+IR_RESULTS     := $(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+.PHONY: ir-check
+
+ir-check: $(IR_RESULTS) checks/ir_check.py
+	python3 checks/ir_check.py $(IR_RESULTS)
