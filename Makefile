@@ -40,6 +40,7 @@ nhe_part_eco_INPUTS             := flow/nhe_part/port_paths.tcl
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/ir.mk
 include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
@@ -181,7 +182,7 @@ signoff: gds views clocks
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
-	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion
+	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion ir-check
 
 include checks/checks.mk
 
