@@ -78,6 +78,9 @@ set tap_halo_y         0
 # ------------------------------------------------------------------------------
 # Rails and M5 straps serve the top's own rows; M6 straps cross the
 # partitions and land on their M5 supply pins; M7 to M9 carry the bump feed.
+# No signal runs above M7, so M8 and M9 are a dense mesh of the widest
+# straps that the kit allows (2.0 um), at the 1.0 um spacing that it asks of
+# that width.
 set rail_width         0.018
 set rail_pitch         0.54
 set m5_width           0.12
@@ -92,13 +95,13 @@ set m7_width           0.544
 set m7_spacing         0.544
 set m7_pitch           10.8
 set m7_offset          1.0
-set m8_width           1.6
-set m8_spacing         1.6
-set m8_pitch           20.0
+set m8_width           2.0
+set m8_spacing         1.0
+set m8_pitch           6.0
 set m8_offset          2.0
-set m9_width           1.6
-set m9_spacing         1.6
-set m9_pitch           20.0
+set m9_width           2.0
+set m9_spacing         1.0
+set m9_pitch           6.0
 set m9_offset          2.0
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
@@ -107,6 +110,15 @@ set m8_m9_cut_pitch    0.114
 set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 set supply_pin_layer   M9
+
+# Bumps of each rail on a 40 um grid, the VSS grid offset by half a pitch
+# from the VDD grid, each a 16 um pad over the M9 straps. The joint lattice
+# is centred on the die, so that both rails have rows near the south and
+# north edges.
+set bump_layer         M9
+set bump_pitch         40.0
+set bump_pad           16.0
+set bump_rails         {VDD VSS}
 
 # ------------------------------------------------------------------------------
 # Pins
