@@ -213,7 +213,7 @@ set port_path_flavour      SL
 set port_path_barred       {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 set port_path_flavours     {SL L R}
 set port_path_sizes        {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f}
-set port_path_setup_margin 4
+set port_path_setup_margin 6
 set port_path_hold_margin  6
 
 # ------------------------------------------------------------------------------
