@@ -105,9 +105,10 @@ module nhe_clock_switch (
   logic    level_known;
   int      waited;
   logic    reset_seen;
+  int      reset_edges;
 
   initial begin
-    reset_seen  = 1'b0;
+    reset_edges = 0;
     last_from_a = 1'b0;
     last_from_b = 1'b0;
     edge_time   = 0.0;
@@ -119,13 +120,15 @@ module nhe_clock_switch (
 
   // Power-up
   // Side B has no reset, so from an unknown power-up state both sides may
-  // pass their clocks until reset has cleared side A. The rules hold from
-  // the first reset on.
-  always @(rst_n) begin
-    if (rst_n === 1'b0) begin
-      reset_seen = 1'b1;
+  // pass their clocks until reset has cleared side A and its gate's latch.
+  // The rules hold from the second clk_b edge of the first reset on.
+  always @(posedge clk_b) begin
+    if (rst_n === 1'b0 && reset_edges < 2) begin
+      reset_edges <= reset_edges + 1;
     end
   end
+
+  assign reset_seen = (reset_edges >= 2);
 
   // One source at a time
   always @(posedge gated_a) begin

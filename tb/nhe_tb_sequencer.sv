@@ -43,6 +43,7 @@ module nhe_tb_sequencer
   int          burst_left;
   longint      cycle;
   bit          was_in_reset;
+  int          power_up_edges;
 
   function automatic logic next_ready();
     int n;
@@ -117,6 +118,7 @@ module nhe_tb_sequencer
     burst_left = 0;
     cycle = 0;
     was_in_reset = 1'b1;
+    power_up_edges = 0;
     forever begin
       if (full_bin) begin
         @(posedge ck_ch);
@@ -156,7 +158,13 @@ module nhe_tb_sequencer
       end
 
       // no transfer offered in reset
-      if (in_reset && cmd_valid !== 1'b0) begin
+      // From an unknown power-up state a reset that was low from the start
+      // has acted only once a clock edge has passed, so the first reset is
+      // judged from its second edge on. Every later one is judged at once.
+      if (in_reset && power_up_edges < 2) begin
+        power_up_edges++;
+      end
+      if (in_reset && power_up_edges >= 2 && cmd_valid !== 1'b0) begin
         fail($sformatf("channel %0d: cmd_valid %b while in reset", channel, cmd_valid));
       end
 
