@@ -39,6 +39,7 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 016  nhe_top   final files, island roots       +0.2       0            +10.6       none             0      67,597
 017  nhe_part  GDS, whole sign-off             -2.8       -7.1         +0.8        none             0      9,582
 018  nhe_top   GDS, whole sign-off             +0.1       0            +11.4       none             0      n/a
+019  nhe_top   GDS, whole sign-off             -2.9       -19.6        +13.6       none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -90,3 +91,5 @@ netlist, and only the pairs within runs 005 and 006 share one.
   latest RTL, and why the DFI capture window stays shut.
 - ``018_top_signoff.rst``: the top's first whole sign-off, its crossings,
   scan output bound, gate-level start and IR drop.
+- ``019_top_signoff.rst``: the top's second whole sign-off, open only on
+  listed items.
