@@ -36,7 +36,6 @@ nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/cfg_balance.
 # The partition's route repair and ECO source its DFI port path script.
 nhe_part_13_route_repair_INPUTS := flow/nhe_part/port_paths.tcl
 nhe_part_eco_INPUTS             := flow/nhe_part/port_paths.tcl
-nhe_top_eco_INPUTS              := flow/nhe_top/eco_reduced.tcl
 
 include tools/tools.mk
 include tools/sim.mk

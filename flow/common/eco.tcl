@@ -32,11 +32,6 @@ remove_fillers
 layout_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules \
     $min_route_layer $max_route_layer
 
-# Another mode's paths that the flow's constraints leave out
-if {[info exists eco_mode_script]} {
-    source $eco_mode_script
-}
-
 # The level's port paths were kept out of the repair and are evened out on
 # the extracted wires, by swaps that keep every footprint.
 if {[info exists port_path_script]} {

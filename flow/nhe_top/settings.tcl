@@ -233,9 +233,6 @@ set eco_rounds         3
 set eco_setup_margin   0
 set eco_hold_margin    10
 
-# The reduced bin's island paths get a hold round of their own.
-set eco_mode_script    flow/nhe_top/eco_reduced.tcl
-
 # The partitions enter the GDS as their own final layout.
 set block_lefs         [list $part_lef]
 set block_gds          [list build/nhe_part/final/nhe_part.gds]
