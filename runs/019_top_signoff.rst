@@ -36,8 +36,11 @@ with the spill_pairs run, and the lane-rate goal passed at 1.0.
 The DFI setup miss is a fraction of a picosecond on one end. The reduced
 bin's hold miss lies on island FIFO pointer synchronizers: the flow's
 constraints hold each island switch on ck_ch, so the island's clk_bd
-paths of the reduced bin got no hold repair. The top's ECO stage now
-gives them a round of their own.
+paths of the reduced bin got no hold repair. A hold round in the ECO
+stage with the islands switched to clk_bd was tried on the next build: it
+fixed that hold (-6.2 to +10.5 ps) but left the full bin's bounded status
+crossing from u_part2 at -102.4 ps, and was taken back. The miss stays
+listed.
 
 The gate-level runs still stopped at 1 ns. A reset that is low from time
 zero makes no edge, so the cell models of the asynchronous-reset flops act
