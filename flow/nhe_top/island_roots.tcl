@@ -120,6 +120,33 @@ foreach n {0 1 2 3} {
     puts [format "island roots: u_island%d root at (%.1f, %.1f), %d cells moved, %d repeaters from ck_ch%d at x %.1f" \
         $n $root_x $root_y $moved [expr {[llength $repeaters] - 1}] $n $port_x]
 }
+# The switch's own nets join cells that now stand side by side, in a column
+# region with little room left. Repair would have to legalize any buffer on
+# them far away, so they keep the direct wire they have.
+set switch_nets 0
+foreach inst [$block getInsts] {
+    if {![string match "u_island?.u_clock_switch.*" [string map [list "\\" ""] [$inst getName]]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set inside 1
+        foreach other [$net getITerms] {
+            if {![string match "u_island?.u_clock_switch.*" [string map [list "\\" ""] [[$other getInst] getName]]]} {
+                set inside 0
+            }
+        }
+        if {$inside && [llength [$net getBTerms]] == 0} {
+            $net setDoNotTouch 1
+            incr switch_nets
+        }
+    }
+}
+puts "island roots: $switch_nets switch nets kept as wired"
+
 foreach pattern $hand_cell_patterns {
     set cells [get_cells -quiet $pattern]
     if {[llength $cells] > 0} {
