@@ -628,7 +628,7 @@ def check_scan(placed, settings, directions):
         return directions.get(master, {}).get(pin) == "OUTPUT"
 
     def forward(net):
-        """Loads of a net, passing through buffers."""
+        """Loads of a net, passing through buffers and inverters."""
         loads = []
         for inst, pin in nets.get(net, []):
             if inst == "PIN" or is_output(inst, pin):
@@ -636,7 +636,9 @@ def check_scan(placed, settings, directions):
                     loads.append((inst, pin))
                 continue
             master = components[inst][0]
-            if re.match(r"(BUF|HB\d)", master) and pin == "A":
+            # Repair may put inverter pairs on a chain, which flip no
+            # connection, so inverters are passed like buffers.
+            if re.match(r"(BUF|HB\d|INV)", master) and pin == "A":
                 loads.extend(forward(pin_net.get((inst, "Y"), "")))
             else:
                 loads.append((inst, pin))
