@@ -1494,6 +1494,7 @@ module nhe_tb;
     run_job(small_job(1000), 1'b1);
 
     // scan shift with random data, then reset and an exact job
+    scan_active = 1'b1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_run = 1'b1;
@@ -1506,6 +1507,7 @@ module nhe_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     reset_all(5.0);
+    scan_active = 1'b0;
     run_job(small_job(1000), 1'b1);
 
     // scan_clk running, then parked high, in both functional modes, which every clock

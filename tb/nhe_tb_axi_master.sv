@@ -69,8 +69,16 @@ module nhe_tb_axi_master
   // ==========================================================================
   // No transfer in reset
   // ==========================================================================
+  // From an unknown power-up state a reset that was low from the start has
+  // acted only once a clock edge has passed, so the first reset is judged
+  // from its second edge on. Every later one is judged at once.
+  int power_up_edges = 0;
+
   always @(posedge clk_cfg) begin
-    if (!rst_cfg_n) begin
+    if (!rst_cfg_n && power_up_edges < 2) begin
+      power_up_edges <= power_up_edges + 1;
+    end
+    if (!rst_cfg_n && power_up_edges >= 2) begin
       if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0) begin
         fail($sformatf("AXI ready high in reset (aw %b w %b ar %b)", cfg_awready, cfg_wready, cfg_arready));
       end

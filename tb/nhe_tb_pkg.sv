@@ -32,6 +32,7 @@ package nhe_tb_pkg;
   // ==========================================================================
   bit          full_bin;
   bit          job_open;
+  bit          scan_active;
   realtime     abort_time;
   int          key_lanes = 4;
 

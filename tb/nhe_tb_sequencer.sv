@@ -129,6 +129,15 @@ module nhe_tb_sequencer
       #(DRIVE_DELAY);
       cycle++;
 
+      // In scan shift the command outputs carry the chains, and the test
+      // resets the block before the next job, so nothing is judged.
+      if (scan_active) begin
+        held_valid = 1'b0;
+        cmd_ready = 1'b0;
+        was_in_reset = 1'b1;
+        continue;
+      end
+
       // transfer at this edge
       if (held_valid === 1'b1 && cmd_ready && !(last_fall > held_time && last_fall < edge_time)) begin
         accept();
