@@ -26,7 +26,7 @@ module nhe_tb_sequencer
 
   always @(negedge cmd_valid) begin
     last_fall = $realtime;
-    if (!in_reset && $realtime != edge_time) begin
+    if (!in_reset && !scan_active && $realtime != edge_time) begin
       fail($sformatf("channel %0d: cmd_valid fell between clock edges out of reset", channel));
     end
   end

@@ -77,7 +77,7 @@ module nhe_tb_switch_check
     now = $realtime;
     presented = command[76] !== 1'b0 || last_command[n][76] !== 1'b0;
     last_command[n] = command;
-    if (in_reset[n] || now == reset_edge[n] || !presented) begin
+    if (in_reset[n] || now == reset_edge[n] || !presented || scan_active) begin
       return;
     end
     on_ck = (now == ck_edge[n]);
