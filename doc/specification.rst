@@ -512,11 +512,13 @@ M1, M2  Rails                               Standard-cell rows, partitions and t
 M5      Set by the partition's grid         Partition straps and supply pins, top rows
 M6      Sparse straps                       Joins M5 to M7
 M7      0.544 um                            Top straps over the whole die
-M8      1.6 um                              Top straps
-M9      1.6 um                              Top straps, bump landing
+M8      2.0 um at 6.0 um pitch              Top mesh, no signals
+M9      2.0 um at 6.0 um pitch              Top mesh, bump landing
 ======  ==================================  ===================================================
 
 VDD and VSS are fed from bumps on a 40 um grid per rail, each modelled as the points of a 16 um pad on the M9 straps.
+The two rails' lattices are offset by half a pitch and centred together on the die, so that each rail has four rows
+of twelve bumps. M8 and M9 carry no signals, so they are a dense mesh of the widest straps that the kit allows.
 The 2% static drop per rail (12.6 mV at 0.63 V) is split 0.3% (1.9 mV) inside a partition and 1.7% (10.7 mV) from the
 bumps to the partition pins, because the drops of the two levels add. The block is estimated to draw 2 W/mm², about
 150 mW on 0.076 mm², or 240 mA per rail shared by about 50 bumps. The SRAM estimates are as below.
@@ -528,8 +530,9 @@ fakeregfile_128x64  36      1.5 mW         54.0 mW
 fakeregfile_64x64   4       0.8 mW         3.2 mW
 ==================  ======  =============  =========
 
-The 36 larger macros are the 32 banks and the four ingress FIFOs. If the top's 1.7% is missed, the bump pitch is the
-first thing to tighten. The measured drops will come from the power and IR checks of sign-off on each level.
+The 36 larger macros are the 32 banks and the four ingress FIFOs. Inside the partition, the M5 straps run at a
+1.488 um pitch with the outer pairs inside both rail ends, and each SRAM clock buffer stands over rail vias tied to
+straps on both sides. The measured drops are in runs/README.rst (runs 017 to 021).
 
 
 9 Timing Budgets
@@ -727,3 +730,12 @@ counterexample on the design as modelled. They settled the rules below, which th
 - Stage 6 compares the update's word address with the stage 7 register, the write register and the first holding
   register. The registered flags select the write register, the first or the second holding register in stage 7,
   youngest first. The holding registers advance every cycle, and bank busy includes the write register.
+
+
+14 RTL Freeze
+=============
+
+The RTL is frozen at commit 3399b68. The last changes before the freeze came from sign-off: the bank's word insert
+written with constant part-selects (the mutant check's reading of the RTL) and the simulation-only assertions that
+now start at the first reset (gate-level runs from random starts). After the freeze an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
