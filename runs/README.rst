@@ -40,6 +40,9 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 017  nhe_part  GDS, whole sign-off             -2.8       -7.1         +0.8        none             0      9,582
 018  nhe_top   GDS, whole sign-off             +0.1       0            +11.4       none             0      n/a
 019  nhe_top   GDS, whole sign-off             -2.9       -19.6        +13.6       none             0      n/a
+020  nhe_part  GDS, whole sign-off             +3.7       0            +6.7        none             0      n/a
+020  nhe_top   GDS, whole sign-off             +5.0       0            +15.3       none             0      n/a
+021  both      project checks                  n/a        n/a          n/a         n/a              n/a    n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -93,3 +96,7 @@ netlist, and only the pairs within runs 005 and 006 share one.
   scan output bound, gate-level start and IR drop.
 - ``019_top_signoff.rst``: the top's second whole sign-off, open only on
   listed items.
+- ``020_final_signoff.rst``: both levels rebuilt and signed off in every
+  mode.
+- ``021_project_checks.rst``: the project's own checks on the layouts of
+  run 020.
