@@ -61,7 +61,7 @@ The findings of the review of the architecture plan are listed below.
      - Bank SRAMs start undefined, keep an aborted job's counts and take writes in scan shift, so a job counts garbage.
      - serious
      - Every bank is cleared at job start before intake opens.
-     - scan seed 1 passed in two states (scan shift with random data, then reset and an exact job, and jobs with scan_clk running and parked). The project's four-state check passed on the RTL and the final netlists: from unknown registers and SRAMs, no control output was unknown after the minimum resets, a channel reset mid-stream, scan shift and a second reset (runs 019 and 020).
+     - scan seed 1 passed in two states (scan shift with random data, then reset and an exact job, and jobs with scan_clk running and parked). The project's four-state check passed on the RTL and the final netlists: from unknown registers and SRAMs, no control output was unknown after the minimum resets, a channel reset mid-stream, scan shift and a second reset (run 021).
    * - R9
      - Live configuration registers drive the switches and job values, so rst_cfg_n in mid-job moves clocks in traffic and zeroes the job.
      - serious
@@ -76,22 +76,22 @@ The findings of the review of the architecture plan are listed below.
      - Port budgets at the top count from the islands' mean arrival (about 170 ps) while partitions launch at about 380 ps, so cmd outputs miss by about 40 ps.
      - serious
      - Island trees padded to the partition's view latency within 60 ps.
-     - In the top's second whole sign-off (run 019) every command output met setup at SS in full_bin, and the clock check found each island's leaves within 28 to 34 ps of its partition's (run 020).
+     - In the top's whole sign-off runs 019 and 020 every command output met setup at SS in full_bin, and the clock check found each island's leaves within 27 to 31 ps of its partition's (run 021).
    * - R12
      - A top IR share of 1.5% with point bump feeds gives 2.2 to 4.5% at an estimated 2 W/mm².
      - serious
      - Bumps on a 40 um grid per rail modelled as 16 um pads on M9, set strap widths, split 0.3% and 1.7%.
-     - Sign-off IR of nhe_top with pad sources read 9.6 % and 10.4 % (run 018) and 5.1 % and 7.6 % (run 019) against 1.7 %. Open.
+     - Sign-off IR of nhe_top with pad sources read 9.6 % and 10.4 % (run 018), 5.1 % and 7.6 % (run 019) and 3.6 % and 3.6 % (run 020) against 1.7 %. Open.
    * - R13
      - In scan shift the top's roots cannot select scan_clk, and partition views written with case analysis lack scan_clk arcs.
      - serious
      - A test multiplexer after every top root. Partition views written from constraints with all clocks and no case analysis.
-     - The top's sign-off constraint checks passed in scan_shift (runs 018 and 019), and the scan shift check shifted all 20 chains of the block, scan_in[19:16] included, with no mismatch (run 020).
+     - The top's sign-off constraint checks passed in scan_shift (runs 018 to 020), and the scan shift check shifted all 20 chains of the block, scan_in[19:16] included, with no mismatch (run 021).
    * - R14
      - Block ports meet partition pins directly, so the top's port buffer check fails on about 1,350 south ports.
      - serious
      - A 2 um port band with a buffer at each port. The DFI budget keeps about 30 ps for it.
-     - The top's sign-off electrical check passed, a buffer at each port included (runs 018 and 019).
+     - The top's sign-off electrical check passed, a buffer at each port included (runs 018 to 020).
 
 
 2 Second Review of the Plan
