@@ -30,9 +30,13 @@ PART_VIEWS     := $(foreach corner,$(VIEW_CORNERS),build/nhe_part/views/nhe_part
 nhe_top_SYNTH_INPUTS  := build/nhe_part/views/nhe_part_SS.lib
 nhe_top_LAYOUT_INPUTS := build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib \
                          build/nhe_part/views/nhe_part_FF.lib
-# The top's clock tree stage sources the island root and clk_cfg padding
-# scripts that its settings name.
-nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/cfg_balance.tcl
+# The top's clock tree stage sources the island root and tree padding
+# scripts that its settings name, and pads the islands to the partition's
+# final clock reports.
+nhe_top_10_cts_INPUTS := flow/nhe_top/island_roots.tcl flow/nhe_top/tree_padding.tcl \
+                         flow/nhe_top/island_balance.tcl flow/nhe_top/cfg_balance.tcl \
+                         build/nhe_part/reports/clock_17_final_full_bin.rpt \
+                         build/nhe_part/reports/clock_17_final_reduced_bin.rpt
 # The partition's route repair and ECO source its DFI port path script.
 nhe_part_13_route_repair_INPUTS := flow/nhe_part/port_paths.tcl
 nhe_part_eco_INPUTS             := flow/nhe_part/port_paths.tcl

@@ -207,9 +207,18 @@ set island_port_buffer     BUFx12f_ASAP7_75t_SL
 set island_repeater_step   80.0
 set island_root_inset      2.0
 
-# The clk_cfg tree is padded at its root to the mean of the top's own clk_bd
+# After the build, each island tree is balanced against its partition's
+# mean leaf arrival (from the partition's final clock report), and the
+# clk_cfg tree is padded at its root to the mean of the top's own clk_bd
 # leaves, since paths between the two clocks are timed as synchronous.
-set post_tree_script       flow/nhe_top/cfg_balance.tcl
+# Routing takes 6 to 12 ps off the islands against the partition pins
+# (run 026), hence the lead.
+set post_tree_script       flow/nhe_top/tree_padding.tcl
+set part_clock_report      build/nhe_part/reports/clock_17_final_%s.rpt
+set island_delay_buffer    BUFx4f_ASAP7_75t_SL
+set island_balance_lead    8.0
+set island_balance_window  6.0
+set island_balance_steps   12
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_R
 set cfg_balance_margin     15.0
 set cfg_balance_steps      40
