@@ -18,6 +18,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_band_group]} {
+    source flow/common/band_members.tcl
+}
 detailed_placement
 check_placement -verbose
 

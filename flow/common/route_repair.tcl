@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists route_hold_repair] || $route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Level's own port paths
 if {[info exists port_path_script]} {
@@ -25,6 +27,9 @@ if {[info exists port_path_script]} {
     source $port_path_script
 }
 
+if {[info exists port_band_group]} {
+    source flow/common/band_members.tcl
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

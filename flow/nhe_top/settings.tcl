@@ -231,6 +231,13 @@ set setup_margin       0
 set hold_margin        10
 set repair_tns         100
 
+# Hold is not repaired on global-route wires. Their estimate puts the
+# island clocks some 45 ps later at FF than extraction does (run 027), so
+# hold buffers went onto command outputs that had 70 ps of hold slack once
+# routed, and cost them their setup. The ECO stage repairs hold on the
+# extracted wires.
+set route_hold_repair  0
+
 # ------------------------------------------------------------------------------
 # Global and detailed route
 # ------------------------------------------------------------------------------
