@@ -23,7 +23,7 @@ set ir_block_maps      [dict create $part_master build/nhe_part/ir/map_$::env(IR
 # Each bump feeds the length of every strap of its rail on the bump layer
 # that runs under its pad.
 proc ir_sources {net} {
-    global bump_layer bump_pitch bump_pad bump_rails
+    global bump_layer bump_pitch bump_pad bump_rails bump_offset_x bump_offset_y
     set block [$net getBlock]
     set dbu   [$block getDbUnitsPerMicron]
     set die   [$block getDieArea]
@@ -39,17 +39,18 @@ proc ir_sources {net} {
         }
     }
 
-    # joint lattice of both rails at half the pitch, centred on the die
+    # joint lattice of both rails, centred on the die
     set left   [expr {double([$die xMin]) / $dbu}]
     set bottom [expr {double([$die yMin]) / $dbu}]
     set right  [expr {double([$die xMax]) / $dbu}]
     set top    [expr {double([$die yMax]) / $dbu}]
-    set step   [expr {$bump_pitch / 2.0}]
+    set rank   [lsearch $bump_rails [$net getName]]
     set first  {}
-    foreach {low high} [list $left $right $bottom $top] {
-        set span [expr {$high - $low - $bump_pad}]
+    foreach {low high} [list $left $right $bottom $top] offset [list $bump_offset_x $bump_offset_y] {
+        set step   [expr {$offset > 0 ? $offset : $bump_pitch}]
+        set span   [expr {$high - $low - $bump_pad}]
         set margin [expr {($span - floor($span / $step) * $step) / 2.0}]
-        lappend first [expr {$low + $half + $margin + [lsearch $bump_rails [$net getName]] * $step}]
+        lappend first [expr {$low + $half + $margin + $rank * $offset}]
     }
     lassign $first start_x start_y
     set sources {}

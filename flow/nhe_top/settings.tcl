@@ -24,8 +24,9 @@ set flow_sdc     constraints/nhe_top_flow.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 # From south to north: a row band for the port buffers, the four partitions
-# in a row with 6 um channels and a FIFO column region at each end, then the
-# strip. The strip's height follows from 62% utilization of the routed
+# in a row with a FIFO column region at each end, then the strip. The
+# channels between them carry nothing below M6, so they are kept to 3 um
+# (7 steps of the 0.432 um grid), which brings the die within its area goal. The strip's height follows from 62% utilization of the routed
 # cells, taps and FIFO macros over the strip and the two column regions.
 # Routed cell area is the netlist's (scan flops counted at their scan
 # twin's area) plus what repair and the clock trees add there, 20.5% of it
@@ -34,7 +35,7 @@ set flow_sdc     constraints/nhe_top_flow.sdc
 set utilization      62.0
 set routed_growth    0.205
 set port_band        2.16
-set channel_width    6.048
+set channel_width    3.024
 set column_width     17.28
 set core_margin_x    0.864
 set core_margin_top  2.16
@@ -81,24 +82,25 @@ set tap_halo_y         0
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# Rails and M5 straps serve the top's own rows; M6 straps cross the
-# partitions and land on their M5 supply pins; M7 to M9 carry the bump feed.
-# No signal runs above M7, so M8 and M9 are a dense mesh of the widest
-# straps that the kit allows (2.0 um), at the 1.0 um spacing that it asks of
-# that width.
+# Die grid. Rails and M5 straps serve the top's own rows, M7 takes the feed
+# down to the M6 straps, and M8 and M9 form the mesh under the bumps. The
+# rails are the weak part in the short column rows, so M5 straps stand
+# 2.7 um apart per rail, VDD and VSS evenly between each other. No signal
+# runs above M7, so M8 and M9 are a dense mesh of the widest straps that
+# the kit allows (2.0 um), at the 1.0 um spacing that it asks of that width.
 set rail_width         0.018
 set rail_pitch         0.54
 set m5_width           0.12
-set m5_spacing         0.072
-set m5_pitch           5.4
+set m5_spacing         1.23
+set m5_pitch           2.7
 set m5_offset          0.3
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
 set m6_offset          0.513
 set m7_width           0.544
-set m7_spacing         0.544
-set m7_pitch           10.8
+set m7_spacing         0.536
+set m7_pitch           2.16
 set m7_offset          1.0
 set m8_width           2.0
 set m8_spacing         1.0
@@ -116,14 +118,41 @@ set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 set supply_pin_layer   M9
 
-# Bumps of each rail on a 40 um grid, the VSS grid offset by half a pitch
-# from the VDD grid, each a 16 um pad over the M9 straps. The joint lattice
-# is centred on the die, so that both rails have rows near the south and
-# north edges.
+# Partition joins. M6 straps cross each partition and half of each channel
+# beside it at 2.16 um per rail and land on every M5 supply pin. The
+# sign-off's drop analysis feeds a partition's whole current into its supply
+# pins at mid-height, so the pattern is centred there, with one VDD and one
+# VSS strap astride the middle.
+set part_m6_width      0.288
+set part_m6_spacing    0.096
+set part_m6_pitch      2.16
+
+# FIFO joins. M5 straps cross each SRAM's M4 supply pins, centred on the
+# macro for the same reason, and M6 over the macro and its halo takes them
+# up to M7.
+set fifo_m5_width      0.216
+set fifo_m5_spacing    0.072
+set fifo_m5_pitch      2.16
+set fifo_m6_pitch      2.7
+
+# Routing room. The top's cells and buses keep the M7 density that they were
+# placed and routed with (10.8 um per rail): the strip, the port band, the
+# column rows and a band this deep below the partitions' north edges keep
+# one M7 strap in m7_keep_in_band, and the partitions' band keeps every
+# other M6 strap.
+set bus_band           36.0
+set m7_keep_in_band    5
+
+# Bumps of each rail on a 40 um grid, each a 16 um pad over the M9 straps.
+# Both rails share the columns, which are centred on the die, so that each
+# rail has a column near the west and east edges, where the FIFO columns
+# draw. The VSS rows sit half a pitch above the VDD rows.
 set bump_layer         M9
 set bump_pitch         40.0
 set bump_pad           16.0
 set bump_rails         {VDD VSS}
+set bump_offset_x      0.0
+set bump_offset_y      20.0
 
 # ------------------------------------------------------------------------------
 # Pins
