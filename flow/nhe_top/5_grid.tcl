@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
                     }
                     if {[[$via getBottomLayer] getName] eq "M4"} {
                         lappend vias [list $wire $via [expr {([$shape xMin] + [$shape xMax]) / 2}] \
-                                           [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+                                           [$shape yMin] [$shape yMax]]
                     }
                 } elseif {[[$shape getTechLayer] getName] eq "M5"} {
                     lappend straps [list $wire $shape]
@@ -161,9 +161,11 @@ foreach inst [$block getInsts] {
             set x0 [$strap xMin]
             set x1 [$strap xMax]
             set centre [expr {($x0 + $x1) / 2}]
+            # the tallest via on the strap, which covers a whole pin piece
             set model {}
             foreach via $vias {
-                if {abs([lindex $via 2] - $centre) <= 1} {
+                if {abs([lindex $via 2] - $centre) <= 1 && ($model eq ""
+                        || [lindex $via 4] - [lindex $via 3] > [lindex $model 4] - [lindex $model 3])} {
                     set model $via
                 }
             }
@@ -186,7 +188,7 @@ foreach inst [$block getInsts] {
                 set piece_y [expr {($py0 + $py1) / 2}]
                 set joined 0
                 foreach other $vias {
-                    if {abs([lindex $other 2] - $via_x) <= 1 && abs([lindex $other 3] - $piece_y) <= 1} {
+                    if {abs([lindex $other 2] - $via_x) <= 1 && [lindex $other 4] > $py0 && [lindex $other 3] < $py1} {
                         set joined 1
                     }
                 }
