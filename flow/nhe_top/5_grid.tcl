@@ -206,11 +206,12 @@ puts "grid: $pin_ends vias added at FIFO pin ends"
 # Routing room
 # ------------------------------------------------------------------------------
 # Dense straps are kept only over the partitions and the FIFO macros. Where
-# the top's own cells and buses lie (the strip, the port band, the column
-# rows beside the FIFOs and a band below the partitions' north edges), M7
-# keeps one strap in m7_keep_in_band, and the partitions' M6 keeps every
-# other strap in their band. A thinned strap loses its part inside the
-# region and the vias on it.
+# the top's own cells lie (the strip, the port band and the column rows
+# beside the FIFOs), M7 keeps one strap in m7_keep_in_band. In a band below
+# the partitions' north edges, where the buses run east and west, the
+# partitions' M6 keeps every other strap, while M7 stays dense to carry the
+# band's current up. A thinned strap loses its part inside the region and
+# the vias on it.
 proc thin_straps {layer region keep {held {}}} {
     global block
     lassign $region left bottom right top
@@ -383,7 +384,6 @@ foreach inst [$block getInsts] {
         }
     }
     incr m6_thin [thin_straps M6 $band 2 $held]
-    incr m7_thin [thin_straps M7 $band $m7_keep_in_band]
 }
 foreach region [list \
     [list [$die xMin] $part_top [$die xMax] [$die yMax]] \

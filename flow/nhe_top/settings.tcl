@@ -135,11 +135,13 @@ set fifo_m5_spacing    0.072
 set fifo_m5_pitch      2.16
 set fifo_m6_pitch      2.7
 
-# Routing room. The top's cells and buses keep the M7 density that they were
-# placed and routed with (10.8 um per rail): the strip, the port band, the
-# column rows and a band this deep below the partitions' north edges keep
-# one M7 strap in m7_keep_in_band, and the partitions' band keeps every
-# other M6 strap.
+# Routing room. The top's cells keep the M7 density that they were placed
+# and routed with (10.8 um per rail): the strip, the port band and the
+# column rows keep one M7 strap in m7_keep_in_band. The buses keep their M6
+# room in a band this deep below the partitions' north edges, where every
+# other M6 strap is kept; M7 stays dense there, since with one strap in five
+# the partitions' pins in the band dropped 2.05% in the project's check
+# (run 027).
 set bus_band           36.0
 set m7_keep_in_band    5
 
