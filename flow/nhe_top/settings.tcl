@@ -242,12 +242,15 @@ set island_root_inset      2.0
 # mean leaf arrival (from the partition's final clock report), and the
 # clk_cfg tree is padded at its root to the mean of the top's own clk_bd
 # leaves, since paths between the two clocks are timed as synchronous.
-# Routing takes 6 to 12 ps off the islands against the partition pins
-# (run 026), hence the lead.
+# The lead keeps the islands at or behind their partitions once routed:
+# routing moved the islands by -12.5 to +2.6 ps against the partition pins
+# (run 028), and an island ahead of its partition gives the top DFI budget
+# that flat timing does not find (-11.9 ps at channel 2 with a lead of 8 ps,
+# run 028). The command outputs, which a late island helps, kept 55 ps.
 set post_tree_script       flow/nhe_top/tree_padding.tcl
 set part_clock_report      build/nhe_part/reports/clock_17_final_%s.rpt
 set island_delay_buffer    BUFx4f_ASAP7_75t_SL
-set island_balance_lead    8.0
+set island_balance_lead    14.0
 set island_balance_window  6.0
 set island_balance_steps   12
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_R
