@@ -45,6 +45,8 @@ module nhe_tb_sequencer
   bit          was_in_reset;
   int          power_up_edges;
 
+  localparam int POWER_UP_EDGES = 4;
+
   function automatic logic next_ready();
     int n;
     n = int'(channel);
@@ -172,16 +174,19 @@ module nhe_tb_sequencer
 
       // no transfer offered in reset
       // From an unknown power-up state a reset that was low from the start
-      // has acted only once a clock edge has passed, so the first reset is
-      // judged from its second edge on. Every later one is judged at once.
-      if (in_reset && power_up_edges < 2) begin
+      // clears nothing in the simulator until its register's clock ticks,
+      // and the partition's clock ticks only once its switch has passed
+      // clk_bd, on the third clk_bd edge at the latest. So the first reset
+      // is judged from its fourth edge on, and no transfer is taken before
+      // that. Every later reset is judged at once.
+      if (in_reset && power_up_edges < POWER_UP_EDGES) begin
         power_up_edges++;
       end
-      if (in_reset && power_up_edges >= 2 && cmd_valid !== 1'b0) begin
+      if (in_reset && power_up_edges >= POWER_UP_EDGES && cmd_valid !== 1'b0) begin
         fail($sformatf("channel %0d: cmd_valid %b while in reset", channel, cmd_valid));
       end
 
-      held_valid = cmd_valid;
+      held_valid = (in_reset && power_up_edges < POWER_UP_EDGES) ? 1'b0 : cmd_valid;
       held_write = cmd_write;
       held_addr = cmd_addr;
       held_data = cmd_data;
