@@ -16,17 +16,17 @@ nhe_part,timed_endpoints,51818
 nhe_part,wire_length_um,241395
 nhe_top,bench_key_lanes,4
 nhe_top,bench_keys_per_pc_cycle,4
-nhe_top,cell_area_um2,4688.16
-nhe_top,core_area_um2,78609.3
-nhe_top,die_area_um2,79970.7
-nhe_top,excepted_endpoints,3390
+nhe_top,cell_area_um2,4603.42
+nhe_top,core_area_um2,76381.6
+nhe_top,die_area_um2,77710.8
+nhe_top,excepted_endpoints,3402
 nhe_top,exceptions,47
-nhe_top,hold_slack_ns,0.012197
+nhe_top,hold_slack_ns,0.00809
 nhe_top,lane_rate,1
 nhe_top,max_delays_ns,3.40667
 nhe_top,period_ns,0.666667
-nhe_top,power_mw,503.418
-nhe_top,setup_slack_ns,0.013775
+nhe_top,power_mw,504.087
+nhe_top,setup_slack_ns,0.001079
 nhe_top,synth_cells,19859
 nhe_top,timed_endpoints,46182
-nhe_top,wire_length_um,387696
+nhe_top,wire_length_um,376786
