@@ -181,7 +181,7 @@ The finding is entered below.
 ===============================
 
 The first full pass (runs 020 and 021) was reviewed against every target on the routed layouts. Its findings are
-listed below.
+listed below as P1 to P6. P7 to P9 were found in the closure runs that followed (runs 026 and 027).
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +200,13 @@ listed below.
    * - P2
      - The top's die area goal of 78,600 um² was derived from a strip and column area of 7,257 um², where run 020 measured 9,408 um². At 62% the top's routed area needs a 79,971 um² die, and within the goal its routed area would fill 71% of the strip and columns.
      - minor
-     - None in the layout: the goal and the utilization target cannot both hold, so the goal stands as a listed miss with its derivation.
-     - Run 022 and the goals check of every top sign-off.
+     - The channels between the partitions carry no cells, so they went from 6.048 to 3.024 um. The die is 490.32 x 158.49 um (77,711 um²) at the same 62% of the strip and columns (specification, section 7.2).
+     - Runs 022 and 027, and the goals check of runs 028 to 030.
    * - P3
      - The top's static drop of 3.59% and 3.64% against its 1.7% share, worst at a partition's M5 supply pin, where the sign-off feeds the partition's current; M6 and M7 over the partitions were sparse and each partition pin was joined only where a top strap crossed it.
      - serious
-     - A denser grid over the partitions and the FIFO macros with joins on every partition pin read 1.27% and 1.21% at sign-off on a trial layout, but cost up to 70.7 ps on the command outputs when rebuilt on the final outline (run 025), so the final layout keeps the grid of run 020 and the drop stays open.
-     - Runs 020, 025 and 026.
+     - M6 over each partition at 2.16 um per rail lands on every supply pin, centred on the partition's middle, with M7 dense over the partitions and macro grids joining every pin piece of the FIFO SRAMs (specification, section 8). The first rebuild of this grid (run 025) missed timing at the command outputs through the island and route-stage hold faults of P7 and P8, which were fixed first.
+     - Runs 025 and 027 to 030.
    * - P4
      - Repair saw one functional mode: the flow held every clock switch on ck_ch, so reduced-bin paths got no hold repair (-4.9 ps at FF in reduced_bin at an island pointer synchronizer), and a later reduced-bin round broke a full-bin crossing.
      - serious
@@ -222,3 +222,18 @@ listed below.
      - serious
      - The lane-count builds run in the top's configuration only. spill_stall checks the command port's round robin and walks each spill queue's tail to chosen entries; spill_pairs adds a late join.
      - Run 024: 26 of 30 and 14 of 20, the survivors argued in its record.
+   * - P7
+     - Island 0's tree ended 32 ps ahead of partition 0's leaves (run 026), because each island's feed is as long as the way from its partition's clock pin to its FIFO column. The top then counted 32 ps of DFI budget that partition 0's capture registers do not have: flat timing missed by 8.4 ps at 37 DFI inputs, and the island match read 60.1 ps.
+     - serious
+     - After the tree build, each island is balanced against its partition's mean leaf arrival by delay buffers on the earlier side (specification, section 5.4).
+     - Runs 027 and 028, and the clock and flat timing checks of run 030. Run 028 missed flat timing by 11.9 ps after routing moved island 2 ahead of its partition; the lead went from 8 to 14 ps.
+   * - P8
+     - The global-route estimate put the island clocks 46 ps later at FF than extraction, so route-stage hold repair added buffers to command outputs that had 66.7 ps of hold slack once routed, and the flow missed setup there by 2.2 ps.
+     - minor
+     - The top repairs hold on extracted wires only, in the ECO stage.
+     - Run 027 and the flow figures of run 030.
+   * - P9
+     - The project's drop check stopped on pin pieces that no top strap joined (the north ends of the VDD pins cut short by the east bank column) and, once they were joined, read up to 2.92% at the FIFO SRAMs, whose end pin pieces pdngen left without a via.
+     - serious
+     - The thinned M6 of the bus band keeps every strap that crosses a pin piece inside it, and the FIFO macro straps are lengthened to the end pieces and joined to each piece.
+     - Run 027 and the drop checks of runs 028 and 030.

@@ -326,13 +326,29 @@ clk_bd at the top              650 ps from the block pin to every leaf. The trun
                                the top's own leaves
 clk_cfg                        Balanced with the top's clk_bd leaves within 120 ps, because paths between
                                the two are timed as synchronous
-Island n                       Padded to the insertion of partition n's view at ck_ch (about 380 ps) within
-                               60 ps, and its clk_bd leaves to partition n's clk_bd leaves alike
+Island n                       Balanced against partition n's mean leaf arrival within 60 ps in each
+                               functional mode (section 5.4)
 =============================  ==========================================================================
 
-The top's port budgets count from the islands' mean arrival, so the padding makes them hold for the partitions'
+The top's port budgets count from the islands' mean arrival, so the balance makes them hold for the partitions'
 registers. The DFI and command ports at the top are also timed against the fixed figures by a project check (section
 9.6).
+
+5.4 Island balance
+------------------
+
+Each island's feed runs from its channel's clock port along the port band and up its FIFO column, while the
+partition's clock pin is driven from the port directly. The feed's length differs by channel, so the islands come out
+of the tree builder up to some 30 ps ahead of or behind their partitions. An early island gives the top more DFI budget
+than the partition's capture registers get, which flat timing then misses (run 026), and a late one takes command
+output budget away. Once the trees are built, the island's mean register arrival in each mode is compared with the
+partition's mean leaf arrival, which is the arrival at the partition's clock pin plus the mean insertion of the
+partition's own final clock report. Delay buffers go in one at a time ahead of the earlier side, the island switch's
+input for the mode's source or the partition's clock pin, until the island's mean lies within 6 ps of the partition's
+plus 14 ps, measured on placement parasitics at SS. Routing moved the islands by -12.5 to +2.6 ps against the partition
+pins (run 028), and the lead keeps them at or behind their partitions once routed. A late island costs the command
+outputs, which have about 55 ps to spare, and an early one gave the top DFI budget that flat timing then missed by
+11.9 ps (run 028, with a lead of 8 ps).
 
 
 6 Resets
@@ -440,8 +456,9 @@ North        mg_*, wb_*, ctl_*, sts_*, clk_bd, rst_ch_n, scan_clk, scan_mode, sc
 
 The die holds, from south to north, a 2.16 um port band (8 rows), the row of partitions with the FIFO columns at its
 two ends, and the top's strip. The port band holds a BUFx4_ASAP7_75t_R at each of the 1,356 south ports (339 a
-channel, ck_ch{n} going to its clock root), some 35 um² in 247 um² under each partition. Channels of 6 um lie between
-the partitions and between each outer partition and its column. They hold only the top's power grid.
+channel, ck_ch{n} going to its clock root), some 35 um² in 247 um² under each partition. Channels of 3.024 um (seven
+steps of the 0.432 um die grid) lie between the partitions and between each outer partition and its column. They hold
+no cells, and only the top's grid and buses pass over them.
 
 Every SRAM stands upright (R0 or MY), because the process's gates and fins run in one direction, so a macro turned by
 90 degrees could not be manufactured. The eight FIFO SRAMs stand in two columns at the west and east edges of the die.
@@ -450,7 +467,7 @@ the logic. Channel 1's and 2's pairs stand in the upper half of their columns, n
 streams arrive. Island n sits beside its FIFOs. The top's utilization is measured over the strip and the two columns,
 the port band and the channels being reserved for port buffers and the grid. The strip's height follows from 62% of
 the top's routed area over the strip and columns, counted as for the partition. The derivation is below, with the
-growth measured on run 022 and the netlist of run 023.
+growth measured on run 022 and the netlist of run 023, which the final layout uses.
 
 =====================================  =====================================================  ==============
 Item                                   Derivation                                             Value
@@ -462,26 +479,23 @@ FIFO macros                            4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 um     
 Routed area                            4,449 + 83 + 2,060                                     6,592 um²
 Area at 62%                            6,592 / 0.62                                           10,632 um²
 Columns                                2 x 17.28 x 142.56 um                                  4,927 um²
-Core width                             2 x 17.28 + 4 x 109.728 + 5 x 6.048 um                 503.712 um
-Strip height                           (10,632 - 4,927) / 503.712, in whole rows              11.34 um
-Die width                              503.712 + 2 x 0.864 um margin                          505.44 um
-Die height                             2.16 + 142.56 + 11.34 + 2.16 um                        158.22 um
-Die area                               505.44 x 158.22                                        79,971 um²
-Routed utilization                     Strip and columns, run 026                             62.8%
+Core width                             2 x 17.28 + 4 x 109.728 + 5 x 3.024 um                 488.592 um
+Strip height                           (10,632 - 4,927) / 488.592, in whole rows              11.61 um
+Die width                              488.592 + 2 x 0.864 um margin                          490.32 um
+Die height                             2.16 + 142.56 + 11.61 + 2.16 um                        158.49 um
+Die area                               490.32 x 158.49, goal at most 78,600 um²               77,711 um²
+Routed utilization                     Strip and columns, run 030                             61.9%
 =====================================  =====================================================  ==============
 
-The die comes to an aspect of 3.19 to 1. The top's growth of 20.5% is setup repair (238 um²), hold repair (325 um²),
+The die comes to an aspect of 3.09 to 1. The top's growth of 20.5% is setup repair (238 um²), hold repair (325 um²),
 mostly at the ingress SRAMs' write data, the island stream registers and the scan inputs, the clock trees (80 um²) and
-logic rebuilt by repair. The locked limits give the die an area goal of at most 78,600 um², derived from a strip and
-column area of 7,257 um² in run 020, where that area measured 9,408 um² (strip 9.18 um, columns 2 x 17.28 x 142.56
-um). At 62% the top's routed area needs the 79,971 um² above. Within the goal the strip and columns get 9,274 um²,
-which the routed area would fill to 71% and the netlist with the FIFO macros and taps alone (5,835 um²) to 63%, so
-the goal and the utilization target cannot both hold, and the goal stands as a listed miss.
+logic rebuilt by repair. Until run 027 the channels were 6.048 um wide, which gave a die of 505.44 x 158.22 um
+(79,971 um²), above the goal. The channels carry no cells, so narrowing them meets the goal at the same utilization.
 
 The rows beside a column macro are about 4.7 um long. The stock tap step leaves rows under 14 um beside a macro without
 well taps, so the floorplan script places a tap cell in each of them itself.
 
-The strip holds nhe_sum, nhe_job_ctl, nhe_axi_lite, the clk_bd and clk_cfg roots and the north block pins. Its 11.34 um
+The strip holds nhe_sum, nhe_job_ctl, nhe_axi_lite, the clk_bd and clk_cfg roots and the north block pins. Its 11.61 um
 gives too few M6 tracks for the wide buses, so the buses run on M6 and M7 over the partitions, which route only to M5.
 Over partition 0 (and likewise partition 3) they come to about 330 wires: channel 1's ``mg_`` and ``wb_`` streams (132),
 the ingress read data of two channels (128) and the egress write data with its enables (66). These use about 15% of the
@@ -521,26 +535,37 @@ North    cfg_*, clk_bd, clk_cfg, rst_bd_n, rst_cfg_n, scan_clk, scan_mode, scan_
 ============
 
 The grid uses M1 and M2 rails and M5 straps inside the partitions, whose supply pins are on M5. The top's own rows in
-the strip and the columns take the same rails and M5 straps. The top adds M6 to M9 over the whole die as below. The
-M6 straps join the M5 straps to M7 and are kept sparse, because the top's buses of section 7.2 run on M6.
+the strip and the columns take the same rails and M5 straps. The top adds M6 to M9 as below. The sign-off feeds a
+partition's whole current into its M5 supply pins at mid-height, and with one M6 join every 5.4 um most of the drop
+sat in the 0.12 um pins themselves (run 025). Over each partition the M6 straps therefore land on every supply pin at
+2.16 um per rail, with a VDD and a VSS strap astride the partition's middle. Over each FIFO SRAM, M5 straps cross the
+macro's M4 supply pins and reach the pin pieces at both of its ends, and M6 takes them to M7. The top's cells and buses
+keep the routing room that they had with the sparse grid. In the strip, the port band and the column rows M7 keeps one
+strap in five, and in a band 36 um deep below the partitions' north edges, where the buses run east and west, the
+partitions' M6 keeps every other strap. An M6 strap that crosses a partition pin piece inside that band stays, so that
+every piece is joined.
 
-======  ==================================  ===================================================
-Layer   Width                               Use
-======  ==================================  ===================================================
-M1, M2  Rails                               Standard-cell rows, partitions and top
-M5      Set by the partition's grid         Partition straps and supply pins, top rows
-M6      Sparse straps                       Joins M5 to M7
-M7      0.544 um                            Top straps over the whole die
-M8      2.0 um at 6.0 um pitch              Top mesh, no signals
-M9      2.0 um at 6.0 um pitch              Top mesh, bump landing
-======  ==================================  ===================================================
+======  ==========================================  ===================================================
+Layer   Width and pitch per rail                    Use
+======  ==========================================  ===================================================
+M1, M2  Rails                                       Standard-cell rows, partitions and top
+M5      0.12 um at 2.7 um; 0.216 um at 2.16 um      Partition straps and supply pins, top rows; FIFO
+                                                    SRAM joins
+M6      0.288 um at 2.16 um over partitions,        Joins M5 to M7
+        5.4 um elsewhere, 2.7 um over FIFO SRAMs
+M7      0.544 um at 2.16 um, 10.8 um over the       Top straps over the whole die
+        strip, port band and column rows
+M8      2.0 um at 6.0 um pitch                      Top mesh, no signals
+M9      2.0 um at 6.0 um pitch                      Top mesh, bump landing
+======  ==========================================  ===================================================
 
 VDD and VSS are fed from bumps on a 40 um grid per rail, each modelled as the points of a 16 um pad on the M9 straps.
-The two rails' lattices are offset by half a pitch and centred together on the die, so that each rail has four rows
-of twelve bumps. M8 and M9 carry no signals, so they are a dense mesh of the widest straps that the kit allows.
+Both rails share the bump columns, which are centred on the die, and the VSS rows sit 20 um above the VDD rows, so that
+each rail has four rows of twelve bumps. M8 and M9 carry no signals, so they are a dense mesh of the widest straps that
+the kit allows.
 The 2% static drop per rail (12.6 mV at 0.63 V) is split 0.3% (1.9 mV) inside a partition and 1.7% (10.7 mV) from the
 bumps to the partition pins, because the drops of the two levels add. The block is estimated to draw 2 W/mm², about
-150 mW on 0.076 mm², or 240 mA per rail shared by about 50 bumps. The SRAM estimates are as below.
+155 mW on 0.078 mm², or 250 mA per rail shared by 48 bumps. The SRAM estimates are as below.
 
 ==================  ======  =============  =========
 Macro               Count   Each           Total
@@ -551,7 +576,7 @@ fakeregfile_64x64   4       0.8 mW         3.2 mW
 
 The 36 larger macros are the 32 banks and the four ingress FIFOs. Inside the partition, the M5 straps run at a
 1.488 um pitch with the outer pairs inside both rail ends, and each SRAM clock buffer stands over rail vias tied to
-straps on both sides. The measured drops are in runs/README.rst (runs 017 to 021).
+straps on both sides. The measured drops are in runs/README.rst (runs 017 to 030).
 
 
 9 Timing Budgets
@@ -647,7 +672,7 @@ select into the switches' synchronizers, which keep their own clocks, to the who
 ------------------------------------
 
 Sign-off counts the top's port budgets from the islands' mean arrival, which may differ from the partition's by the
-60 ps that the padding allows. A 250 ps DFI path could then pass sign-off with 22 ps to spare and miss by 38 ps in the
+60 ps that the island match allows. A 250 ps DFI path could then pass sign-off with 22 ps to spare and miss by 38 ps in the
 PHY's view. A project check therefore times the top's DFI and command ports again with the partition registers clocked
 exactly 380 ps after the ck_ch{n} pin in the full bin and 650 ps after the clk_bd pin in the reduced bin. Both checks
 must pass with the budgets above.
@@ -739,6 +764,12 @@ The builds with KEY_LANES of 2 and 3 run lanes, keycount and workload_full. Ever
 throughput as keys per pseudo-channel and cycle, from the keys that the partitions counted over the beats from a job's
 first beat to its last beat whose lanes all hold counted keys. A partly filled last beat and the beats after the column
 are left out, because they carry what the sequencer leaves out, not what the partition takes.
+
+The gate-level runs start from random register values. The simulator clears a register whose asynchronous reset is low
+from time zero only at the register's first clock edge, and a partition's reset synchronizer is cleared through its
+switch's done status, so from such a start the partition's clock, which its switch passes on the third clk_bd edge at
+the latest, must tick first. The bench therefore judges the command outputs during the power-up reset from its fourth
+clk_bd edge on, and takes no transfer before it. Every later reset is judged at once (run 029).
 
 12.2 Reference model and bench models
 -------------------------------------
