@@ -51,6 +51,17 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 025  nhe_top   GDS, denser grid trial          -70.7      -4,193.0     +10.5       none             0      n/a
 026  nhe_part  make signoff, whole sign-off    +9.5       0            +6.5        none             0      n/a
 026  nhe_top   make signoff, whole sign-off    +13.8      0            +12.2       none             0      n/a
+027  nhe_top   GDS, island balance only        +0.4       0            +12.1       none             0      n/a
+027  nhe_top   GDS, 3 um channels, trial grid  +2.4       0            +10.5       none             0      n/a
+027  nhe_top   GDS, no route-stage hold        +12.9      0            +10.2       none             0      n/a
+027  nhe_top   GDS, FIFO pin ends              +10.8      0            +10.2       none             12     n/a
+027  nhe_top   GDS, M7 dense in the bus band   +1.3       0            +10.0       none             0      n/a
+028  nhe_part  make signoff, clean checkout    +9.5       0            +6.5        none             0      n/a
+028  nhe_top   make signoff, clean checkout    +4.8       0            +10.3       none             0      n/a
+029  nhe_part  make signoff, lead 14 ps        +9.5       0            +6.5        none             0      n/a
+029  nhe_top   make signoff, gate-level fail   +1.1       0            +8.1        none             0      n/a
+030  nhe_part  release 1.0, whole sign-off      +9.5       0            +6.5        none             0      n/a
+030  nhe_top   release 1.0, whole sign-off      +1.1       0            +8.1        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -59,7 +70,7 @@ detailed routing fills with ease, and the worst gcell. From run 009 on,
 the figures are the flow's final timing on extracted parasitics: WNS and
 TNS at SS, hold at FF, and overflow the global route's (none: no gcell
 over its capacity), and DRC is the router's own marker count on the final
-layout; runs 024 and 026 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
+layout; runs 024, 026 and 028 to 030 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
 reports, SRAMs included, and the partitions' area in the top's figure;
 run 001 gives synthesis area. The hold figures of runs 002 and 004 are a
 clock-gating check on the test clock mux that the constraints of the time
@@ -118,3 +129,11 @@ netlist, and only the pairs within runs 005 and 006 share one.
   that passed the drop but not timing.
 - ``026_make_signoff.rst``: make signoff on both levels and the project's
   checks.
+- ``027_top_closure.rst``: island balance, hold repair on extracted wires,
+  the narrowed channels and the top's grid, trial by trial.
+- ``028_clean_signoff.rst``: make signoff from a clean checkout, both
+  levels signed off and flat timing missed at channel 2.
+- ``029_power_up_reset.rst``: the island lead of 14 ps, and a gate-level
+  run that failed from a random power-up state.
+- ``030_release.rst``: release 1.0, make signoff and make handoff from a
+  clean checkout, and the release bars of both levels.
