@@ -8,12 +8,12 @@ and spills large counts to DRAM through the channel's near-memory sequencer. The
 pseudo-channels and writes the histogram back through a home channel. The block is built in ASAP7 and closed at SS,
 0.63 V, 100 C in the full bin, the reduced bin and scan shift on one layout.
 
-The final layouts are those of run 026. The die is 505.44 x 158.22 um. The partitions (109.728 x 142.56 um each)
-stand upright in a row on the south edge at x = 24.192, 139.968, 255.744 and 371.52 um, y = 2.16 um, with 6.048 um
-channels between them, and the top's FIFO SRAMs stand in two columns at the west and east ends. The ports, registers
+The final layouts are those of run 030, release 1.0. The die is 490.32 x 158.49 um. The partitions (109.728 x
+142.56 um each) stand upright in a row on the south edge at x = 21.168, 133.92, 246.672 and 359.424 um, y = 2.16 um,
+with 3.024 um channels between them, and the top's FIFO SRAMs stand in two columns at the west and east ends. The ports, registers
 and protocol rules are given in Tomato-NHE Interface Specification, and the design in Tomato-NHE Specification. Run
-numbers refer to runs/README.rst. The partition is signed off, but the top's sign-off is open on the items of section
-9, so the design is not signed off.
+numbers refer to runs/README.rst. Both levels pass their whole sign-off in all three modes on one layout, and every
+project check passes (run 030), so the design is signed off at release 1.0.
 
 
 1 Pins and Layers
@@ -22,7 +22,7 @@ numbers refer to runs/README.rst. The partition is signed off, but the top's sig
 1.1 Block pins
 --------------
 
-The block's pins are listed below by interface, as the final DEF of run 026 places them. n is the channel and k the
+The block's pins are listed below by interface, as the final DEF of run 030 places them. n is the channel and k the
 pseudo-channel. Channel n's pins lie under partition n, each DFI and command port right below the partition pin that
 it feeds.
 
@@ -37,11 +37,11 @@ Channel clock and reset      ck_ch{n}, rst_ch{n}_n                              
 AXI4-Lite                    cfg_aw*, cfg_w*, cfg_b*, cfg_ar*, cfg_r*, cfg_irq               107    North   M5
 Base-die clocks and resets   clk_bd, clk_cfg, rst_bd_n, rst_cfg_n                            4      North   M5
 Scan                         scan_clk, scan_mode, scan_en, scan_in[19:0], scan_out[19:0]     43     North   M5
-Supply                       VDD (84 straps), VSS (84 straps)                                2      Die     M9
+Supply                       VDD (81 straps), VSS (82 straps)                                2      Die     M9
 ===========================  ==============================================================  =====  ======  =====
 
-The block has 1,514 signal pins, 1,360 on the south edge and 154 on the north edge. The channel pins span x = 51.0 to
-133.8 um (channel 0), 166.8 to 226.3 um (channel 1), 261.0 to 342.1 um (channel 2) and 371.5 to 457.8 um (channel 3).
+The block has 1,514 signal pins, 1,360 on the south edge and 154 on the north edge. The channel pins span x = 48.0 to
+130.6 um (channel 0), 160.7 to 220.2 um (channel 1), 261.0 to 333.0 um (channel 2) and 359.4 to 445.7 um (channel 3).
 The north pins span the whole edge. The supply pins are the 2.0 um M9 straps of the mesh, at 6.0 um pitch over the
 whole die, on which the bumps of section 6 land. The block routes signals up to M7, so M8 and M9 carry only the
 supply mesh.
@@ -53,7 +53,7 @@ bits 19:16 through the top.
 1.2 Partition pins
 ------------------
 
-The partition's own pins are listed below from the final DEF of run 026, for use with its hand-off views.
+The partition's own pins are listed below from the final DEF of run 030, for use with its hand-off views.
 
 =======  =================================================================================  =====  =====
 Edge     Pins                                                                               Count  Layer
@@ -95,36 +95,36 @@ the same PLL with aligned rising edges.
 
 The PHY's budget assumes 380 ps from a partition clock pin through its switch to the leaves, and 650 ps for clk_bd from
 the block pin to every leaf. The table gives these figures against the final trees, as the project's clock check of run
-026 measured them on the final layouts at the slow corner.
+030 measured them on the final layouts at the slow corner.
 
 ==========================================  ========  ====================================================
-Item                                        Assumed   Measured (run 026)
+Item                                        Assumed   Measured (run 030)
 ==========================================  ========  ====================================================
 Partition, ck_ch pin to leaves, full bin    380 ps    310.6 to 341.7 ps, mean 317.9 ps
 Partition, clk_bd pin to leaves, reduced    380 ps    308.1 to 339.1 ps, mean 315.3 ps
 Partition skew, either mode                 60 ps     31.1 ps
-ck_ch{n} block pin to partition n pin       none      84.9, 136.9, 135.9 and 94.2 ps for n = 0 to 3
-ck_ch{n} block pin to partition n leaves    380 ps    395.5 to 478.6 ps
-Island n leaves against partition n         60 ps     31.1 to 60.1 ps full bin, 31.0 ps reduced
-clk_bd block pin to the top's leaves        650 ps    465.6 to 488.8 ps, island trees 454.2 to 483.2 ps
-clk_bd block pin to partition pins          270 ps    136.9 to 144.6 ps
-clk_bd block pin to partition leaves        650 ps    445.0 to 483.7 ps
-clk_bd skew across the hierarchy            120 ps    43.8 ps
-clk_cfg leaves against clk_bd leaves        120 ps    23.2 ps (clk_cfg leaves 478.6 to 483.0 ps)
+ck_ch{n} block pin to partition n pin       none      101.7, 146.1, 154.6 and 84.9 ps for n = 0 to 3
+ck_ch{n} block pin to partition n leaves    380 ps    395.5 to 496.3 ps
+Island n leaves against partition n         60 ps     31.1 to 34.6 ps full bin, 31.0 to 43.9 ps reduced
+clk_bd block pin to the top's leaves        650 ps    442.5 to 457.8 ps, island trees 460.1 to 482.7 ps
+clk_bd block pin to partition pins          270 ps    129.7 to 132.3 ps
+clk_bd block pin to partition leaves        650 ps    437.8 to 471.4 ps
+clk_bd skew across the hierarchy            120 ps    44.9 ps
+clk_cfg leaves against clk_bd leaves        120 ps    20.0 ps (clk_cfg leaves 437.8 to 442.9 ps)
 ==========================================  ========  ====================================================
 
-The partition's own insertion stays inside 380 ps, but the top adds 84.9 to 136.9 ps on the way from the ck_ch{n}
+The partition's own insertion stays inside 380 ps, but the top adds 84.9 to 154.6 ps on the way from the ck_ch{n}
 block pin to the partition pin. Tomato-NHE Interface Specification, section 11 counts the 380 ps from the block pin,
-so the PHY must take the partition registers' edge at 395.5 to 478.6 ps after its own edge at the block pin. clk_bd
-reaches its leaves 161 to 205 ps earlier than the 650 ps assumed. The 270 ps for clk_bd at the partition pins is the
+so the PHY must take the partition registers' edge at 395.5 to 496.3 ps after its own edge at the block pin. clk_bd
+reaches its leaves 167 to 212 ps earlier than the 650 ps assumed. The 270 ps for clk_bd at the partition pins is the
 plan of Tomato-NHE Specification, section 5.3.
 
-Island 0's ck_ch0 leaves (366.5 to 374.1 ps) land ahead of partition 0's (395.5 to 426.6 ps), and the two span 60.1 ps
-against the 60 ps allowed, so the clock check fails on that one item. Islands 1 to 3 lie within 31.1 ps of their
-partitions, and every island lies within 31.0 ps in the reduced bin.
+Each island is balanced against its partition after the tree is built (Tomato-NHE Specification, section 5.4), so that
+the top's port budgets, which count from the island registers, hold for the partition's registers. Every island lies
+within 34.6 ps of its partition in the full bin and within 43.9 ps in the reduced bin.
 
-Both sign-offs of run 026 passed their clock checks in every mode. The largest clock slew at TT is 28.8 ps at the top
-and 30.0 ps in the partition, against 60 ps, and the clk_cfg port registers lie within 1.3 ps of their mean.
+Both sign-offs of run 030 passed their clock checks in every mode. The largest clock slew at TT is 29.6 ps at the top
+and 30.0 ps in the partition, against 60 ps, and the clk_cfg port registers lie within 1.1 ps of their mean.
 
 
 3 Port Budgets
@@ -135,7 +135,7 @@ and 30.0 ps in the partition, against 60 ps, and the clk_cfg port registers lie 
 
 The share of each period that the block leaves outside is given below. Each budget counts from the mean clock arrival
 at the block's port registers. For a channel in the full bin those are island n's registers on ck_ch{n}, whose tree is
-padded to partition n's insertion at its ck_ch pin within 60 ps. In the reduced bin they are the clk_bd registers,
+balanced against partition n's leaves within 60 ps. In the reduced bin they are the clk_bd registers,
 islands included, and for the AXI4-Lite port the clk_cfg registers. Every minimum delay is 0, so data must not change
 before the capturing edge at those registers.
 
@@ -153,46 +153,50 @@ data ports      scan_shift   10,000       50%              0 to 5,000      0 to 
 The raw resets are asynchronous ports. They are bounded to 666.7 ps from the pin and carry no hold or removal relation.
 In the functional modes scan_out is bounded to 1,000 ps and is not sampled.
 
-The top's sign-off of run 026 placed the reference edges at SS as below. These are the arrivals at the register
-nearest the mean, from which the budgets above count. The sign-off times with its own extraction, and its arrivals on
-the same trees lie 22 to 33 ps below the clock check's figures of section 2.2.
+The top's sign-off of run 030 placed the reference edges at SS as below. These are the mean arrivals of the port
+registers, from which the budgets above count. The sign-off times with its own extraction, and its arrivals on the
+same trees lie 21 to 42 ps below the clock check's figures of section 2.2.
 
 =====================  ===========  ===========================
 Clock                  Mode         Reference arrival at SS
 =====================  ===========  ===========================
-ck_ch0 to ck_ch3       full_bin     341.4, 432.6, 429.8, 391.7 ps
-clk_bd                 reduced_bin  444.0 ps
-clk_cfg                both         448.0 ps
+ck_ch0 to ck_ch3       full_bin     391.4, 444.9, 457.7, 388.4 ps
+clk_bd                 reduced_bin  430.1 ps
+clk_cfg                both         410.3 ps
 =====================  ===========  ===========================
 
 3.2 Measured margins
 --------------------
 
-The top's sign-off of run 026 timed the ports with the real trees. Its worst margins per port group are below, setup
+The top's sign-off of run 030 timed the ports with the real trees. Its worst margins per port group are below, setup
 at SS and hold at the worse of SS and FF, from the worst path of every endpoint. The DFI and command paths end or start
 at a partition pin and are timed through the partition's timing view.
 
 =====================  ===========  ===========  ==========
 Ports                  Mode         Setup (ps)   Hold (ps)
 =====================  ===========  ===========  ==========
-dfi{n}_* inputs        full_bin     +13.8        +15.0
-dfi{n}_* inputs        reduced_bin  +84.8        +35.5
-cmd{n}_ready           full_bin     +28.6        +23.0
-cmd{n}_ready           reduced_bin  +187.9       +49.3
-cmd{n}_* outputs       full_bin     +39.8        +73.4
-cmd{n}_* outputs       reduced_bin  +234.6       +55.5
-cfg_* inputs           both         +553.2       +12.7
-cfg_* outputs          both         +809.1       +52.0
+dfi{n}_* inputs        full_bin     +1.1         +27.6
+dfi{n}_* inputs        reduced_bin  +115.4       +33.5
+cmd{n}_ready           full_bin     +16.0        +42.8
+cmd{n}_ready           reduced_bin  +195.2       +48.2
+cmd{n}_* outputs       full_bin     +56.0        +58.8
+cmd{n}_* outputs       reduced_bin  +228.5       +53.9
+cfg_* inputs           both         +545.8       +17.4
+cfg_* outputs          both         +776.1       +52.4
 =====================  ===========  ===========  ==========
 
 The cfg_* inputs feed only the AXI4-Lite port's registers, and the setup figure comes from those whose worst path
 starts at a port. A port path that ends at a register with a worse path from inside the block is not seen there. No
-register of the port has a setup path worse than +286.2 ps (u_axi.done, from the job registers on clk_bd), so every
-cfg_* input has at least that margin.
+register of the port has a setup path worse than +291.0 ps (u_axi.key_count, from the job registers on clk_bd), so
+every cfg_* input has at least that margin.
 
-The project's fixed-insertion check of run 026 timed the DFI and command ports again with every partition register
+The full-bin DFI margin is small by design. The islands are balanced 14 ps behind their partitions, so the top counts
+the DFI budget from a later edge than the partition's capture registers see, and repair sizes the port buffers for
+that. Flat timing, which reads the partitions' netlists, gives the same paths more room (section 8).
+
+The project's fixed-insertion check of run 030 timed the DFI and command ports again with every partition register
 clocked exactly 380 ps after the ck_ch{n} pin (full bin) or 650 ps after the clk_bd pin (reduced bin). It gave setup
-+38.7 ps and hold +43.4 ps in the full bin, and setup +152.5 ps and hold +43.4 ps in the reduced bin, over all 1,352
++35.6 ps and hold +42.3 ps in the full bin, and setup +178.9 ps and hold +42.3 ps in the reduced bin, over all 1,352
 DFI and command ports.
 
 
@@ -222,7 +226,9 @@ the channel's switches move to clk_bd, and after the release of rst_ch{n}_n whil
 select is clk_bd, so the next full-bin job starts with a bin change. While a reset is asserted, the ports behind it take
 no transfer. cmd{n}_valid falls at once, DFI beats are ignored and the AXI4-Lite ready outputs stay low during
 rst_cfg_n. The bench's resets and abort runs passed on the RTL and on the synthesized and final netlists in the top's
-sign-off of run 026.
+sign-off of run 030. From an unknown power-up state the simulator clears a partition's reset synchronizer only at the
+first edge of the partition's clock, which its switch passes on the third clk_bd edge at the latest, so the bench
+judges the power-up reset from its fourth clk_bd edge (run 029). In silicon the clear acts on the reset's level.
 
 
 5 Job Sequence and Bin Change
@@ -256,7 +262,7 @@ Channel or base-die reset while in the full bin       Must run as section 4 give
 
 The switch rules (one source at a time, no pulse under 333 ps, done within 16 clk_bd cycles) are bench assertions. The
 bench's bin_change run, which stops ck_ch after READY in the reduced bin, passed on the RTL and both netlists in the
-top's sign-off of run 026.
+top's sign-off of run 030.
 
 
 6 Power
@@ -265,18 +271,18 @@ top's sign-off of run 026.
 6.1 Current per rail
 --------------------
 
-The sign-off power of run 026 is given below. It was computed at TT on the activity of the full-bin workload run, and
+The sign-off power of run 030 is given below. It was computed at TT on the activity of the full-bin workload run, and
 the currents are taken at the 0.70 V that both drop analyses use. Each partition enters the top's figure with the power
 of its own sign-off run.
 
 ==================================  ==========  ================  ======================================
 Part                                Power (mW)  Current per rail  Source
 ==================================  ==========  ================  ======================================
-One partition                       105.6       151 mA            Partition sign-off, run 026
-Four partitions                     422.3       603 mA            Top sign-off, run 026
-Top's own cells                     17.5        25 mA             Top sign-off, run 026
-Top's eight FIFO SRAMs              63.6        91 mA             Top sign-off, run 026
-Block                               503.4       719 mA            Top sign-off, run 026
+One partition                       105.6       151 mA            Partition sign-off, run 030
+Four partitions                     422.3       603 mA            Top sign-off, run 030
+Top's own cells                     18.2        26 mA             Top sign-off, run 030
+Top's eight FIFO SRAMs              63.6        91 mA             Top sign-off, run 030
+Block                               504.1       720 mA            Top sign-off, run 030
 ==================================  ==========  ================  ======================================
 
 The FIFO SRAMs count 54.4 mW from their typical Liberty view at the workload's activity and 9.2 mW from the estimates of
@@ -287,16 +293,16 @@ section 8 estimated. Glitch power is left out, since the activity comes from a r
 ----------------
 
 VDD and VSS are fed from bumps on a 40 um lattice per rail. Each bump is a 16 um pad landing on the M9 straps under it.
-The VSS lattice is offset by half a pitch in both directions from the VDD lattice, and the joint lattice is centred on
-the die. checks/bump_sources.py derives the feed points from the top's DEF by this rule, and the sign-off's feed points
-were generated again from the final DEF of run 026. The rule gives the sites below on this die, so each VDD bump
-carries about 13.8 mA and each VSS bump about 15.0 mA of the block's 719 mA.
+Both rails share the bump columns, which are centred on the die, and the VSS rows sit 20 um above the VDD rows.
+checks/bump_sources.py derives the feed points from the top's DEF by this rule, and the sign-off's feed points were
+generated from the final DEF of run 030. The rule gives the sites below on this die, so each bump carries about
+15.0 mA of the block's 720 mA.
 
 =====  ===========  ==============================  ===============================  =====
 Rail   Rows         Row centres y (um)              Column centres x (um)            Bumps
 =====  ===========  ==============================  ===============================  =====
-VDD    4            9.11, 49.11, 89.11, 129.11      12.72 to 492.72, 13 columns      52
-VSS    4            29.11, 69.11, 109.11, 149.11    32.72 to 472.72, 12 columns      48
+VDD    4            9.25, 49.25, 89.25, 129.25      25.16 to 465.16, 12 columns      48
+VSS    4            29.25, 69.25, 109.25, 149.25    25.16 to 465.16, 12 columns      48
 =====  ===========  ==============================  ===============================  =====
 
 6.3 Static drop
@@ -306,22 +312,18 @@ The block's static drop limit is 2% per rail in total, counted from the bumps. B
 add, the limit is split as below. The measured figures are per cent of 0.70 V.
 
 =========================  ======  ==================================  ==================================
-Level                      Share   Sign-off (run 026)                  Project check (run 026)
+Level                      Share   Sign-off (run 030)                  Project check (run 030)
 =========================  ======  ==================================  ==================================
 Partition                  0.3%    0.155% VDD, 0.160% VSS              0.211% VDD, 0.205% VSS
-Top, bumps to partitions   1.7%    3.506% VDD, 3.422% VSS              not run on VDD, 2.550% VSS
-Sum of the two levels      2.0%    3.661% VDD, 3.582% VSS              not run on VDD, 2.755% VSS
+Top, bumps to partitions   1.7%    1.243% VDD, 1.137% VSS              1.294% VDD, 1.435% VSS
+Sum of the two levels      2.0%    1.398% VDD, 1.297% VSS              1.505% VDD, 1.640% VSS
 =========================  ======  ==================================  ==================================
 
-The top misses its share. The sign-off feeds each partition's current into the middle of its M5 supply pins, and its
-worst nodes are at u_part1 (VDD) and u_part0 (VSS). The project's check spreads that current over the vias on those
-pins, and its worst VSS node is at an egress FIFO SRAM of the east column. On VDD the project's check of run 026
-stopped before solving, because eight short M5 pieces of the partitions' VDD pins (near the south and north ends of one
-strap in each partition) join nothing in the top's grid. Its last VDD figure is 2.705% (run 021, layouts of run 020).
-
-The top's grid is that of run 020. A denser grid over the partitions and the FIFO SRAMs, with joins on every partition
-pin, read 1.27% VDD and 1.21% VSS at sign-off on a trial layout of the earlier outline. Rebuilt on the final outline, it
-missed setup by 70.7 ps on channel 1's command outputs (run 025), so the final layout does not take it.
+Both levels keep their shares. The top's worst nodes are at the egress FIFO SRAMs of the edge columns. The sign-off
+feeds each partition's current into the middle of its M5 supply pins, and the project's check spreads it over the
+vias on those pins by the partition's own power map. The top's grid lands an M6 strap on every partition supply pin
+every 2.16 um per rail, and joins every pin piece of the FIFO SRAMs (Tomato-NHE Specification, section 8); with the
+sparser grid of run 026 the top read 3.51% and 3.42% at sign-off.
 
 Both analyses take the bump points as ideal supplies. The integrator's package and bump network is outside the block's
 2%, so the integrator's grid must hold every bump site of section 6.2 at the nominal supply, with its own drop budgeted
@@ -356,11 +358,10 @@ The flow extracts at one corner with the kit's only rules file, so one SPEF serv
 read-back stops on any gap that the constraint check finds, and a failed check leaves no hand-off copy. The timing
 views leave out driving cells, uncertainty and derates, which the level above applies to the whole arc.
 
-``make handoff`` built all 34 files from the final layouts, and each of the six standalone constraint files read back
-with no fault. The partition's files were written in run 023, whose partition layout is the final one, and run 026
-wrote the top's anew from the final top in 45 s. The top's abstract reaches past its outline on the south edge, by
-0.023 um with the obstruction of every layer and by 0.009 um with the M9 supply pins, so a neighbour placed against
-that edge must allow for it.
+``make handoff`` built all 34 files from the final layouts of a clean checkout in run 030, and each of the six
+standalone constraint files read back with no fault. The top's abstract check matched all 1,514 signal pins to the
+layout and noted that the M9 supply pins and one obstruction shape of each layer reach past the outline, so a
+neighbour placed against the block's edge must allow for them.
 
 The job values enter each partition at its ctl_* pins. The top's constraints bound every path from a job register to
 such a pin of the partition's view to 620 ps in full_bin and 1,120 ps in reduced_bin, which is one and a half partition
@@ -383,61 +384,41 @@ rest on one of these and are therefore estimates.
 =============================================  ============================================  =========================
 Figure                                         Rests on                                      Section and run
 =============================================  ============================================  =========================
-Slack of every path to or from an SRAM pin     Typical-only SRAM view                        Sign-off, run 026
+Slack of every path to or from an SRAM pin     Typical-only SRAM view                        Sign-off, run 030
 (bank read and write, FIFO write and read)
-Port margins of the DFI and command ports      The partition's timing view                   3.2, run 026
-Partition leaves from the block pins, island   The partition's tree added to the top's       2.2, run 026
+Port margins of the DFI and command ports      The partition's timing view                   3.2, run 030
+Partition leaves from the block pins, island   The partition's tree added to the top's       2.2, run 030
 match, clk_bd skew across the hierarchy        arrival at the partition pins
-Power and current of both levels               SRAM power from the typical view and the      6.1, run 026
+Power and current of both levels               SRAM power from the typical view and the      6.1, run 030
                                                macro estimates
-Static drop of both levels                     SRAM power, and for the top the partition     6.3, runs 021 and 026
+Static drop of both levels                     SRAM power, and for the top the partition     6.3, run 030
                                                abstract's supply pins
-LVS and DRC at the SRAM sites                  The SRAMs' LEF pins, with no layout           Sign-off, run 026
-Timing views of both levels                    Typical-only SRAM view, and for the top the   7, runs 023 and 026
+LVS and DRC at the SRAM sites                  The SRAMs' LEF pins, with no layout           Sign-off, run 030
+Timing views of both levels                    Typical-only SRAM view, and for the top the   7, run 030
                                                partition's views
 =============================================  ============================================  =========================
 
-The project's flat timing of run 026 is the one check that reads the partitions' netlists inside the top. It fails in
-the full bin at the DFI inputs of partition 0 (section 9).
+The project's flat timing is the one check that reads the partitions' netlists inside the top. In run 030 it gives
++7.2 ps of setup at SS in the full bin, where the top's own sign-off reads +1.1 ps at the DFI inputs through the
+partitions' timing views, and at least +5.7 ps of hold at FF. The views' setup arcs take no derate at the top, while flat
+timing derates the partition's capture clock and its input buffers, so the two do not agree exactly.
 
 
 9 Known Limits and Open Items
 =============================
 
-The rows of signoff/pending are the current list of misses, summarized below. The project's README gives the final
-status.
-
-===========================  ===========================================================================  ===========
-Row                          Figure                                                                       Run
-===========================  ===========================================================================  ===========
-nhe_top:ir                   Top drop 3.51% VDD, 3.42% VSS against 1.7% at sign-off, at u_part1 and       026
-                             u_part0. A denser trial grid passed the drop but missed timing (run 025)
-nhe_top:goals:die_area_um2   Die 79,971 um² against at most 78,600 um² (505.44 x 158.22 um)               026
-nhe_top_clock_check          Island 0's full-bin leaves at 366.5 to 374.1 ps against partition 0's        026
-                             395.5 to 426.6 ps, 60.1 ps against the island match of 60 ps
-nhe_top_flat_timing          Flat setup -8.4 ps at SS in full_bin on 37 DFI inputs of channel 0 into      026
-                             partition 0's capture registers. Hold and the other modes pass, and no
-                             endpoint is unconstrained
-nhe_top_ir_check             Top drop 2.55% VSS against 1.7% in the project's check. The VDD session      026
-                             stops on eight cut-off M5 pieces of the partitions' VDD pins, which counts
-                             as a failure
-nhe_top_flow_setup           Flow setup -1.3 ps at SS on cmd0_valid through its port buffer. The top's    023, 026
-                             sign-off reads +39.8 ps on the same output
-===========================  ===========================================================================  ===========
-
-The partition passes its whole sign-off (runs 024 and 026), and its mutant check catches 26 of 30 mutants and 14 of
-20 in the control logic. The reduced bin's hold miss of run 020 at island 0's pointer synchronizer (-4.9 ps at FF) is
-closed, because the flow's constraints now hold every mode at once and repair sees the reduced-bin paths. The flat
-misses of run 021 on the job values pass under the job-level bounds of section 7, and no input is left unconstrained.
+signoff/pending is empty at release 1.0: both levels pass their whole sign-off and every project check passes
+(run 030), and both pass the release bars (``signoff run --release``). The partition's mutant check catches 26 of 30
+mutants and 14 of 20 in the control logic, and the top's 29 of 30 and 16 of 20.
 
 The integrator should also note the limits below.
 
-- The block is not signed off. The top's sign-off of run 026 is open on its static drop and its die area goal, with
-  setup met at +13.8 ps and hold at +12.2 ps over every mode and corner. The sign-off figures in these notes are those
-  of run 026 unless a figure names another run.
-- The partition registers' edge lands 395.5 to 478.6 ps after the ck_ch{n} block pin (run 026), later than the 380 ps
+- The partition registers' edge lands 395.5 to 496.3 ps after the ck_ch{n} block pin (run 030), later than the 380 ps
   that Tomato-NHE Interface Specification, section 11 gives at that pin (section 2.2).
 - The GDS holds the SRAM cells empty, so the SRAM layouts must be merged at integration. The kit has no LVS deck, and
-  sign-off LVS traced the metal and vias to the cells' pins without extracting devices (run 026).
-- The top's static drop is over its share (section 6.3), so the block's 2% per rail is not met on the current grid
-  and bump lattice.
+  sign-off LVS traced the metal and vias to the cells' pins without extracting devices (run 030).
+- The top's setup margin is +1.1 ps at SS, on the DFI inputs in the full bin, which the island lead of section 2.2
+  makes the top's worst paths on purpose.
+- From an unknown power-up state the simulator clears the partitions' reset synchronizers only at their clock's first
+  edge (section 4). The benches judge the power-up reset from its fourth clk_bd edge; an integrator's own
+  simulation from random initial values should allow the same.
