@@ -9,7 +9,8 @@ set -euo pipefail
 # constants (NAME=VALUE, held throughout), feeds (INSTANCE.PIN=NET, the
 # RTL's scan input of a black box), libs (Liberty files), synth (the words
 # of synth.tcl beyond level, top, files, out and threads), synthesized (the
-# flow's synthesized netlist), x (free or dont_care, for the RTL's x),
+# flow's synthesized netlist), top (the top module, by default the level),
+# x (free or dont_care, for the RTL's x),
 # threads, wall (seconds for each proof), pending (the list of open items)
 # and work (the output folder).
 level=$1
@@ -24,6 +25,7 @@ feeds=""
 libs=""
 synth=""
 synthesized=build/$level/synth/$level.v
+top=$level
 x=free
 threads=4
 wall=900
@@ -39,6 +41,7 @@ for word in "$@"; do
         feeds=*)       feeds=${word#feeds=} ;;
         synth=*)       synth=${word#synth=} ;;
         synthesized=*) synthesized=${word#synthesized=} ;;
+        top=*)         top=${word#top=} ;;
         x=*)           x=${word#x=} ;;
         pending=*)     pending=${word#pending=} ;;
         threads=*)     threads=${word#threads=} ;;
@@ -94,7 +97,7 @@ for box in $boxes; do
     box_words+=(--blackbox "$box")
 done
 mapfile -t source_files < <(grep -v '^\s*$' "$sources" | sed "s|^|$root/|")
-gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out \
     --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" "${source_files[@]}" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
@@ -105,7 +108,7 @@ gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" --remove-port sca
 # proof of the synthesized netlist. The stages count only if the repeat
 # gives that netlist byte for byte.
 read -r -a synth_words <<< "$synth"
-gatesyn "$root/tools/equiv_stages.tcl" "$work/rtl/in/stages" level="$level" top="$level" \
+gatesyn "$root/tools/equiv_stages.tcl" "$work/rtl/in/stages" level="$level" top="$top" \
     files="$sources" out="$work/synth" threads="$threads" "${synth_words[@]}" \
     > "$work/synth/synth.log" 2>&1 || { tail -20 "$work/synth/synth.log"; exit 1; }
 if ! cmp -s "$work/synth/$level.v" "$synthesized"; then
@@ -121,9 +124,9 @@ echo "equiv: synthesis repeated with stages, netlist identical to $synthesized"
 # back the RTL's net on the final copy. With scan_en held low it carries no
 # function, and the chain simulation tests the shift path.
 read -r -a feed_words <<< "$feeds"
-python3 "$root/tools/equiv_netlist.py" copy "$synthesized" "$work/rtl/in/net.v" "$level"
-python3 "$root/tools/equiv_netlist.py" true "$synthesized" "$work/layout/in/synth.v" "$level"
-python3 "$root/tools/equiv_netlist.py" true "$netlist" "$work/layout/in/final.v" "$level" "${feed_words[@]}"
+python3 "$root/tools/equiv_netlist.py" copy "$synthesized" "$work/rtl/in/net.v" "$top"
+python3 "$root/tools/equiv_netlist.py" true "$synthesized" "$work/layout/in/synth.v" "$top"
+python3 "$root/tools/equiv_netlist.py" true "$netlist" "$work/layout/in/final.v" "$top" "${feed_words[@]}"
 
 # ------------------------------------------------------------------------------
 # Flip-flop replacement
@@ -177,8 +180,8 @@ write_job() {
 input_paths:
   - [$golden]
   - [$candidate]
-verilog_design1_top: $level
-verilog_design2_top: $level
+verilog_design1_top: $top
+verilog_design2_top: $top
 liberty_files: [$lib_list]
 mode: replace
 golden_x: $unknown

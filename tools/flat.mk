@@ -8,38 +8,51 @@ FLAT_MODES     := full_bin reduced_bin scan_shift
 FIXED_MODES    := full_bin reduced_bin
 FLAT_CORNERS   := SS FF
 
-FLAT_INPUTS    := build/nhe_top/17_final.odb build/nhe_part/17_final.odb flow/nhe_top/flat_timing.tcl \
-                  flow/nhe_top/settings.tcl flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl \
-                  tools/flat.mk
+# Release 1.0's top and the ECO's top of release 1.1, each with the partition.
+FLAT_DIR_nhe_top        := $(FLAT_DIR)
+FLAT_DIR_nhe_top_eco    := build/nhe_top_eco/flat
+FLAT_INPUTS_nhe_top     := build/nhe_top/17_final.odb build/nhe_part/17_final.odb flow/nhe_top/flat_timing.tcl \
+                           flow/nhe_top/settings.tcl flow/kit.tcl flow/common/flat_timing.tcl \
+                           flow/common/fixed_insertion.tcl tools/flat.mk
+FLAT_INPUTS_nhe_top_eco := build/nhe_top_eco/17_final.odb build/nhe_part/17_final.odb flow/nhe_top_eco/flat_timing.tcl \
+                           flow/nhe_top_eco/settings.tcl flow/nhe_top/settings.tcl flow/kit.tcl \
+                           flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
 
 # ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
 # One layout session for each check, mode and corner.
-# $(1) flat or fixed, $(2) mode, $(3) corner
+# $(1) level, $(2) flat or fixed, $(3) mode, $(4) corner
 define flat_rule
-$(FLAT_DIR)/$(1)_$(2)_$(3).txt: $(FLAT_INPUTS) constraints/nhe_top_flat_$(2).sdc constraints/nhe_top_$(2).sdc
-	@mkdir -p $(FLAT_DIR)
-	FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) FLAT_THREADS=$(FLAT_THREADS) \
-	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLAT_DIR)/$(1)_$(2)_$(3).log flow/nhe_top/flat_timing.tcl \
-	    > $(FLAT_DIR)/$(1)_$(2)_$(3).out 2>&1 || { tail -30 $(FLAT_DIR)/$(1)_$(2)_$(3).out; exit 1; }
+$(FLAT_DIR_$(1))/$(2)_$(3)_$(4).txt: $(FLAT_INPUTS_$(1)) constraints/nhe_top_flat_$(3).sdc constraints/nhe_top_$(3).sdc
+	@mkdir -p $(FLAT_DIR_$(1))
+	FLAT_CHECK=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_DIR=$(FLAT_DIR_$(1)) FLAT_THREADS=$(FLAT_THREADS) \
+	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).log flow/$(1)/flat_timing.tcl \
+	    > $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out 2>&1 || { tail -30 $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out; exit 1; }
 	@test -f $$@ || { echo "flat timing: the session wrote no $$@"; exit 1; }
-	@grep '^flat: ' $(FLAT_DIR)/$(1)_$(2)_$(3).out
+	@grep '^flat: ' $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out
 endef
 
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat,$(mode),$(corner)))))
-$(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,fixed,$(mode),$(corner)))))
+$(foreach level,nhe_top nhe_top_eco,\
+    $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),flat,$(mode),$(corner))))) \
+    $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),fixed,$(mode),$(corner))))))
 
-FLAT_RESULTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).txt))
-FIXED_RESULTS  := $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/fixed_$(mode)_$(corner).txt))
+flat_results  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR_$(1))/flat_$(mode)_$(corner).txt))
+fixed_results = $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR_$(1))/fixed_$(mode)_$(corner).txt))
 
 # ------------------------------------------------------------------------------
 # Verdicts
 # ------------------------------------------------------------------------------
-.PHONY: flat-timing fixed-insertion
+.PHONY: flat-timing fixed-insertion flat-timing-eco fixed-insertion-eco
 
-flat-timing: $(FLAT_RESULTS) checks/flat_timing_check.py
-	python3 checks/flat_timing_check.py $(FLAT_RESULTS)
+flat-timing: $(call flat_results,nhe_top) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call flat_results,nhe_top)
 
-fixed-insertion: $(FIXED_RESULTS) checks/flat_timing_check.py
-	python3 checks/flat_timing_check.py $(FIXED_RESULTS)
+fixed-insertion: $(call fixed_results,nhe_top) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top)
+
+flat-timing-eco: $(call flat_results,nhe_top_eco) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call flat_results,nhe_top_eco)
+
+fixed-insertion-eco: $(call fixed_results,nhe_top_eco) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_eco)

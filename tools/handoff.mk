@@ -5,7 +5,7 @@
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_LEVELS  := nhe_part nhe_top
+HANDOFF_LEVELS  := nhe_part nhe_top nhe_top_eco
 HANDOFF_MODES   := full_bin reduced_bin scan_shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -16,15 +16,23 @@ handoff_nhe_top_INPUTS  := build/nhe_top/17_final.odb flow/nhe_top/settings.tcl 
                            build/nhe_part/views/nhe_part.lef build/nhe_part/views/nhe_part_SS.lib \
                            build/nhe_part/views/nhe_part_FF.lib
 
+# Release 1.1's top is the ECO's, whose files keep the top's name and its
+# constraints. Its views are handed off under the ECO's level.
+handoff_nhe_top_eco_INPUTS := build/nhe_top_eco/17_final.odb flow/nhe_top_eco/settings.tcl $(handoff_nhe_top_INPUTS)
+handoff_nhe_top_eco_STEM   := nhe_top
+handoff_stem = $(if $(handoff_$(1)_STEM),$(handoff_$(1)_STEM),$(1))
+
 # The top times each partition through the partition's hand-off view of the
 # same mode and corner. $(1) mode, $(2) corner
 handoff_nhe_part_BLOCK_LIBS =
 handoff_nhe_top_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
+handoff_nhe_top_eco_BLOCK_LIBS = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
 
 # The partition's abstract comes from its view session; the top's is
 # written here.
 handoff_nhe_part_LEF := build/nhe_part/views/nhe_part.lef
 handoff_nhe_top_LEF  := $(HANDOFF_WORK)/nhe_top.lef
+handoff_nhe_top_eco_LEF := $(HANDOFF_WORK)/nhe_top_eco.lef
 
 # $(1) level, $(2) log name, $(3) environment, $(4) script
 handoff_session = @mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK) $(HANDOFF_DIR)/logs; \
@@ -39,17 +47,17 @@ handoff_session = @mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK) $(HANDOFF_DIR)/l
 # SPEF serves every view corner.
 # $(1) level
 define handoff_copy_rule
-$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/final/$(1).gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/final/$(call handoff_stem,$(1)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/17_final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final/$(1).v $$@
+	cp build/$(1)/final/$(call handoff_stem,$(1)).v $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).spef: build/$(1)/17_final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final/$(1).spef $$@
+	cp build/$(1)/final/$(call handoff_stem,$(1)).spef $$@
 endef
 
 # ------------------------------------------------------------------------------
@@ -57,6 +65,10 @@ endef
 # ------------------------------------------------------------------------------
 $(HANDOFF_WORK)/nhe_top.lef: $(handoff_nhe_top_INPUTS) flow/handoff/abstract.tcl
 	$(call handoff_session,nhe_top,nhe_top_abstract,HANDOFF_OUT=$@,flow/handoff/abstract.tcl)
+	@test -s $@ || { echo "handoff: the session wrote no $@"; exit 1; }
+
+$(HANDOFF_WORK)/nhe_top_eco.lef: $(handoff_nhe_top_eco_INPUTS) flow/handoff/abstract.tcl
+	$(call handoff_session,nhe_top_eco,nhe_top_eco_abstract,HANDOFF_OUT=$@,flow/handoff/abstract.tcl)
 	@test -s $@ || { echo "handoff: the session wrote no $@"; exit 1; }
 
 # $(1) level
@@ -82,7 +94,7 @@ endef
 # a failed check leaves no hand-off copy.
 # $(1) level, $(2) mode
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1)_$(2).sdc: $(handoff_$(1)_INPUTS) constraints/$(1)_$(2).sdc flow/handoff/sdc.tcl
+$(HANDOFF_WORK)/$(1)_$(2).sdc: $(handoff_$(1)_INPUTS) constraints/$(call handoff_stem,$(1))_$(2).sdc flow/handoff/sdc.tcl
 	$(call handoff_session,$(1),$(1)_$(2)_sdc,HANDOFF_MODE=$(2) HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2).sdc,flow/handoff/sdc.tcl)
 	@grep '^sdc: ' $(HANDOFF_DIR)/logs/$(1)_$(2)_sdc.out
 

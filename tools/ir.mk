@@ -9,10 +9,12 @@ IR_RAILS       := VDD VSS
 # workload at the typical corner).
 IR_POWER_nhe_part ?= build/signoff/nhe_part/power/instances.tsv
 IR_POWER_nhe_top  ?= build/signoff/nhe_top/power/instances.tsv
+IR_POWER_nhe_top_eco ?= build/signoff/nhe_top_eco/power/instances.tsv
 
 # The top spreads each partition's current by the partition's power map,
 # which the partition's session of the same rail writes.
-nhe_top_IR_INPUTS = build/nhe_part/ir/$(1).txt
+nhe_top_IR_INPUTS     = build/nhe_part/ir/$(1).txt
+nhe_top_eco_IR_INPUTS = build/nhe_part/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -31,14 +33,18 @@ build/$(1)/ir/$(2).txt: build/$(1)/17_final.odb flow/$(1)/ir_check.tcl flow/comm
 	@grep '^ir: .* worst_drop' build/$(1)/ir/$(2).out
 endef
 
-$(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
+$(foreach level,nhe_part nhe_top nhe_top_eco,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
 
 IR_RESULTS     := $(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
+IR_RESULTS_ECO := $(foreach level,nhe_part nhe_top_eco,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-.PHONY: ir-check
+.PHONY: ir-check ir-check-eco
 
 ir-check: $(IR_RESULTS) checks/ir_check.py
 	python3 checks/ir_check.py $(IR_RESULTS)
+
+ir-check-eco: $(IR_RESULTS_ECO) checks/ir_check.py
+	python3 checks/ir_check.py $(IR_RESULTS_ECO)

@@ -67,3 +67,20 @@ proc layout_limits_only {} {
 proc layout_signoff_timer {} {
     set_joint_inputs 0
 }
+
+# ------------------------------------------------------------------------------
+# Functional ECO on a routed layout
+# ------------------------------------------------------------------------------
+# The routed design takes on a new netlist: cells and wires that still serve
+# stay, and new cells get a place nearby, not yet a legal one. Returns the
+# number of nets whose pins changed.
+proc layout_take_netlist {top netlist} {
+    return [update_netlist -top $top $netlist]
+}
+
+# Places the cells that changed and routes the nets that changed. The first
+# call, made before the edits, opens the session; a call with -detailed
+# routes in detail and extracts. Returns a dict of the router's figures.
+proc layout_follow_edits {args} {
+    return [follow_edits {*}$args]
+}

@@ -2,7 +2,7 @@
 # sim.mk : checks that run in poppy
 # ==============================================================================
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-eco
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -32,6 +32,15 @@ $(XCHECK_DIR)/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part/17_final.odb 
 	@mv $@.tmp $@
 	@grep '^XCHECK' $@
 
+# The ECO's final netlist of the top, with the released partition.
+$(XCHECK_DIR)/eco/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part/17_final.odb build/nhe_top_eco/17_final.odb
+	@mkdir -p $(@D)
+	XCHECK_BUILD=$(XCHECK_DIR)/eco TOP_NETLIST=build/nhe_top_eco/final/nhe_top.v THREADS=$(XCHECK_THREADS) \
+	    tools/xcheck.sh netlist > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^XCHECK' $@
+
+xcheck-eco: $(XCHECK_DIR)/eco/netlist/xcheck.rpt
 xcheck-rtl: $(XCHECK_DIR)/rtl/xcheck.rpt
 xcheck-netlist: $(XCHECK_DIR)/netlist/xcheck.rpt
 xcheck: xcheck-rtl xcheck-netlist

@@ -9,7 +9,8 @@ LAYOUT_FLAGS   := -no_init -no_splash -exit
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# $(1) level, $(2) design JSON, $(3) SDC, $(4) threads, $(5) extra words
+# $(1) level, $(2) design JSON, $(3) SDC, $(4) threads, $(5) extra words,
+# $(6) top module where it is not the level's name
 define synth_rule
 build/$(1)/synth/files.f: $(2)
 	@mkdir -p $$(@D)
@@ -18,7 +19,7 @@ build/$(1)/synth/files.f: $(2)
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/files.f $(3) tools/synth.tcl flow/kit.tcl $$(shell cat build/$(1)/synth/files.f 2>/dev/null) $($(1)_SYNTH_INPUTS)
 	@test -f $(3) || { echo "synthesis: constraints $(3) are missing"; exit 1; }
-	$(SYNTH) tools/synth.tcl level=$(1) top=$(1) files=build/$(1)/synth/files.f \
+	$(SYNTH) tools/synth.tcl level=$(1) top=$(if $(6),$(6),$(1)) files=build/$(1)/synth/files.f \
 	    sdc=$(3) out=build/$(1)/synth threads=$(4) $(5) 2>&1 | tee build/$(1)/synth/synth.log
 endef
 
@@ -93,7 +94,8 @@ endef
 # beyond the SRAMs, $(5) Liberty files of the netlist's cells, $(6) inputs
 # held throughout, $(7) RTL nets of the black boxes' scan inputs, $(8) the
 # synthesis script's words beyond level, top, files, out and threads, $(9)
-# free or dont_care for the RTL's own unknown values
+# free or dont_care for the RTL's own unknown values, $(10) the top module
+# where it is not the level's name
 # A proof without an answer in EQUIV_WALL seconds fails unless signoff/pending
 # lists it as LEVEL_equivalence with its unproved points.
 EQUIV_THREADS  := 4
@@ -103,8 +105,8 @@ define equiv_rule
 build/$(1)/reports/equiv.rpt: build/$(1)/17_final.odb build/$(1)/synth/$(1).v tools/equiv.sh tools/equiv_netlist.py \
                                tools/equiv_stages.tcl tools/synth.tcl signoff/pending
 	@mkdir -p build/$(1)/reports
-	tools/equiv.sh $(1) build/$(1)/synth/files.f build/$(1)/final/$(1).v "clocks=$(2)" "resets=$(3)" \
-	    "boxes=$(4)" "libs=$(5)" "constants=$(6)" "feeds=$(7)" "synth=$(8)" x=$(9) \
+	tools/equiv.sh $(1) build/$(1)/synth/files.f build/$(1)/final/$(if $(10),$(10),$(1)).v "clocks=$(2)" "resets=$(3)" \
+	    "boxes=$(4)" "libs=$(5)" "constants=$(6)" "feeds=$(7)" "synth=$(8)" x=$(9) top=$(if $(10),$(10),$(1)) \
 	    threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL) \
 	    > $$@.tmp 2>&1 || { tail -8 $$@.tmp; rm -f $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
