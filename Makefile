@@ -49,8 +49,8 @@ include tools/handoff.mk
 include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
-        check-floorplan picture-part picture-top cts route final gds views eco clocks modes signoff \
-        signoff-part signoff-top equiv handoff ci ci-bench ci-flow clean
+        check-floorplan picture-part picture-top cts route final gds views eco eco-abort eco-source clocks modes signoff \
+        signoff-part signoff-top signoff-eco equiv equiv-eco handoff ci ci-bench ci-flow clean
 
 all: place-part
 
@@ -174,6 +174,9 @@ early:
 	else \
 	    signoff run signoff/nhe_top.toml --early build/nhe_top/synth/nhe_top.v; \
 	fi
+	if [ -f build/nhe_top_eco/final/nhe_top.def ]; then \
+	    signoff run signoff/nhe_top_eco.toml --early build/nhe_top_eco/final/nhe_top.def; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Models and bench
@@ -195,7 +198,65 @@ TOP_SCAN_FEEDS := u_part0.scan_in=scan_in[3:0] u_part1.scan_in=scan_in[7:4] \
 $(eval $(call equiv_rule,nhe_part,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,,sdc=$(PART_SDC) $(if $(KEY_LANES),key_lanes=$(KEY_LANES)),free))
 $(eval $(call equiv_rule,nhe_top,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part/views/nhe_part_SS.lib,dont_care))
 
+$(eval $(call equiv_rule,nhe_top_eco,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part/views/nhe_part_SS.lib,dont_care,nhe_top))
+
 equiv: build/nhe_part/reports/equiv.rpt build/nhe_top/reports/equiv.rpt
+equiv-eco: build/nhe_top_eco/reports/equiv.rpt
+
+# ------------------------------------------------------------------------------
+# Release 1.1: software abort ECO on the released top
+# ------------------------------------------------------------------------------
+# Release 1.1 is release 1.0 with the patch in eco/ applied to a copy of the
+# RTL, model and bench. Its top is the released top's final database taking
+# on the patched RTL's netlist, placed and routed as an ECO. The partition,
+# the FIFOs, the grid and the outline stay as released, and every rule above
+# still builds release 1.0 unchanged.
+ECO_PATCH      := eco/software_abort.patch
+ECO_SRC        := build/eco/src
+ECO_DESIGN     := build/eco/design.json
+ECO_STAGES     := 1_netlist eco 17_final
+
+$(ECO_SRC)/patched: $(ECO_PATCH) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/*.f tb/cells/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_DESIGN): $(ECO_SRC)/patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC) > $@.tmp
+	mv $@.tmp $@
+
+eco-source: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, which is also the netlist that equivalence
+# proves the ECO's layout against.
+nhe_top_eco_SYNTH_INPUTS := build/nhe_part/views/nhe_part_SS.lib
+$(eval $(call synth_rule,nhe_top_eco,$(ECO_DESIGN),$(TOP_SDC),$(TOP_THREADS),blackbox=nhe_part views=build/nhe_part/views/nhe_part_SS.lib,nhe_top))
+
+# The netlist that the layout takes on: the synthesized one with the released
+# scan flops, enables and chains, and each new register stitched in beside a
+# released one of its unit.
+build/nhe_top_eco/synth/nhe_top_eco_scan.v: build/nhe_top_eco/synth/nhe_top_eco.v build/nhe_top/17_final.odb \
+                                            flow/nhe_top_eco/eco_netlist.py
+	python3 flow/nhe_top_eco/eco_netlist.py $< build/nhe_top/final/nhe_top.v $@.tmp
+	mv $@.tmp $@
+
+nhe_top_eco_LAYOUT_INPUTS    := build/nhe_top/17_final.odb build/nhe_top_eco/synth/nhe_top_eco_scan.v \
+                                flow/nhe_top/settings.tcl $(nhe_top_LAYOUT_INPUTS)
+nhe_top_eco_1_netlist_INPUTS := flow/nhe_top_eco/cell_changes.tcl
+nhe_top_eco_eco_INPUTS       := flow/nhe_top_eco/cell_changes.tcl
+$(call level_stages,nhe_top_eco,$(ECO_STAGES))
+
+build/nhe_top_eco/final/nhe_top.gds: build/nhe_top_eco/17_final.odb flow/common/gds_merge.py
+	$(GDS_MERGE) -rd def=build/nhe_top_eco/final/nhe_top.def -rd top=nhe_top \
+	    -rd files=build/nhe_top_eco/final/nhe_top.layout_files -rd out=$@ \
+	    > build/nhe_top_eco/logs/gds.out 2>&1 || { tail -20 build/nhe_top_eco/logs/gds.out; rm -f $@; exit 1; }
+	@tail -2 build/nhe_top_eco/logs/gds.out
+
+$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_top_eco,17_final,$(mode))))
+
+eco-abort: build/nhe_top_eco/final/nhe_top.gds
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -209,11 +270,18 @@ signoff-part: build/nhe_part/final/nhe_part.gds views-part
 signoff-top: build/nhe_top/final/nhe_top.gds
 	signoff run signoff/nhe_top.toml -j 8 --record --out build/signoff/nhe_top
 
-signoff: gds views clocks
+signoff-eco: build/nhe_top_eco/final/nhe_top.gds $(ECO_DESIGN)
+	signoff run signoff/nhe_top_eco.toml -j 8 --record --out build/signoff/nhe_top_eco
+
+# Release 1.0 and release 1.1 side by side: both levels and the ECO, then the
+# project's own checks on both top databases.
+signoff: gds views clocks eco-abort
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
-	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion ir-check
+	$(MAKE) signoff-eco
+	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion ir-check \
+	    checks-eco scan-shift-eco xcheck-eco flat-timing-eco fixed-insertion-eco ir-check-eco
 
 include checks/checks.mk
 
@@ -232,14 +300,15 @@ handoff: $(HANDOFF_FILES)
 # first takes four threads, the flow the partition's eight.
 ci:
 	@mkdir -p build/ci
+	$(MAKE) eco-source
 	$(MAKE) -j2 ci-bench ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# Lock, design, bench, coverage and mutants at both levels. Each log is kept
-# whole in build/ci and only its verdict is printed, since it runs beside the
-# flow.
-ci-bench:
+# Lock, design, bench, coverage and mutants at both levels and on release
+# 1.1's patched sources. Each log is kept whole in build/ci and only its
+# verdict is printed, since it runs beside the flow.
+ci-bench: $(ECO_DESIGN)
 	@mkdir -p build/ci
 	signoff run signoff/nhe_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_part \
 	    > build/ci/signoff_part.log 2>&1 || { tail -40 build/ci/signoff_part.log; exit 1; }
@@ -247,17 +316,21 @@ ci-bench:
 	signoff run signoff/nhe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top \
 	    > build/ci/signoff_top.log 2>&1 || { tail -40 build/ci/signoff_top.log; exit 1; }
 	@tail -3 build/ci/signoff_top.log
+	signoff run signoff/nhe_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco \
+	    > build/ci/signoff_eco.log 2>&1 || { tail -40 build/ci/signoff_eco.log; exit 1; }
+	@tail -3 build/ci/signoff_eco.log
 
 # The flow at full size through detailed routing and the final files of
-# both levels, the routed result held to signoff/pending, each repair step
-# timed in every mode, and the final netlists proved equal to the RTL. The
-# layout stages run one at a time at their own thread counts, the mode
-# reports three at a time, and the two proofs side by side.
+# both levels and of release 1.1's ECO, the routed results held to
+# signoff/pending, each repair step timed in every mode, and the final
+# netlists proved equal to the RTL. The layout stages run one at a time at
+# their own thread counts, the mode reports three at a time, and the three
+# proofs side by side.
 ci-flow:
-	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb
-	python3 checks/flow_check.py nhe_part nhe_top
+	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb build/nhe_top_eco/17_final.odb
+	python3 checks/flow_check.py nhe_part nhe_top nhe_top_eco
 	$(MAKE) -j$(MODE_REPORT_JOBS) modes
-	$(MAKE) -j2 equiv
+	$(MAKE) -j3 equiv equiv-eco
 
 clean:
 	rm -rf build/nhe_part build/nhe_top

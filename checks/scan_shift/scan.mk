@@ -2,7 +2,7 @@
 # scan.mk : scan shift simulation of the final netlists
 # ==============================================================================
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-eco
 
 SCAN_DIR       ?= build/scan_shift
 SCAN_THREADS   := 4
@@ -29,3 +29,14 @@ $(eval $(call scan_shift_rule,nhe_part,build/nhe_part/17_final.odb))
 $(eval $(call scan_shift_rule,nhe_top,build/nhe_part/17_final.odb build/nhe_top/17_final.odb))
 
 scan-shift: $(SCAN_DIR)/nhe_part/scan.rpt $(SCAN_DIR)/nhe_top/scan.rpt
+
+# The ECO's top of release 1.1, with the released partition.
+$(SCAN_DIR)/eco/nhe_top/scan.rpt: build/nhe_part/17_final.odb build/nhe_top_eco/17_final.odb $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	SCAN_BUILD=$(SCAN_DIR)/eco SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) \
+	    checks/scan_shift/run.sh nhe_top build/nhe_part/final/nhe_part.v build/nhe_top_eco/final/nhe_top.v \
+	    > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^SCAN' $@
+
+scan-shift-eco: $(SCAN_DIR)/eco/nhe_top/scan.rpt

@@ -1,0 +1,37 @@
+# ==============================================================================
+# flat_timing.tcl : ECO top and partitions timed flat
+# ==============================================================================
+
+source flow/nhe_top_eco/settings.tcl
+
+set flat_check   $::env(FLAT_CHECK)
+set flat_mode    $::env(FLAT_MODE)
+set flat_corner  $::env(FLAT_CORNER)
+set flat_dir     $::env(FLAT_DIR)
+set_thread_count $::env(FLAT_THREADS)
+
+# ------------------------------------------------------------------------------
+# Netlists and parasitics
+# ------------------------------------------------------------------------------
+set top_netlist  $build_dir/final/$level.v
+set top_spef     $build_dir/final/$level.spef
+set part_netlist build/nhe_part/final/$part_master.v
+set part_spef    build/nhe_part/final/$part_master.spef
+set flat_sdc     constraints/${level}_flat_$flat_mode.sdc
+
+# ------------------------------------------------------------------------------
+# Fixed insertion
+# ------------------------------------------------------------------------------
+# The PHY and the base die assume the partition leaves at these insertions
+# from the block's clock pins (Tomato-NHE Specification, sections 5.3 and
+# 9.6). Partition n, in the order of part_instances, runs on its channel
+# clock in the full bin and on clk_bd in the reduced bin, and the DFI and
+# command ports of channel n are checked against it.
+set fixed_insertion [dict create \
+    full_bin    {ck_ch0 ck_ch1 ck_ch2 ck_ch3} \
+    reduced_bin {clk_bd clk_bd clk_bd clk_bd}]
+set fixed_latency   [dict create full_bin 380.0 reduced_bin 650.0]
+set fixed_inputs    {dfi%d_* cmd%d_ready}
+set fixed_outputs   {cmd%d_valid cmd%d_write cmd%d_addr* cmd%d_data*}
+
+source flow/common/flat_timing.tcl
