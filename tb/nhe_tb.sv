@@ -517,6 +517,15 @@ module nhe_tb;
 
   int ring_singles [PSEUDO_CHANNELS];
 
+  // Walk jobs also run as KIND_RING. Each even pseudo-channel spills bin 0 from bank 0 once
+  // every 8,192 beats, opening single entries up to and including walk_slot. A slot written
+  // with no opening offer would hold bin 0 with a count of 0, so bin 0 is the spill that such
+  // a slot would take in and lose. Odd pseudo-channels send filler only.
+  localparam int WALK_SINGLES_MAX = 3;
+
+  int          walk_slot = -1;
+  logic [31:0] walk_zero_key;
+
   function automatic int ring_bin(int pc, int index);
     return 64 + 8 * index + (pc % 2);
   endfunction
@@ -527,6 +536,9 @@ module nhe_tb;
 
   function automatic int ring_beats(int pc);
     int last;
+    if (walk_slot >= 0) begin
+      return (pc % 2 == 0) ? (ring_singles[pc] + 1) * RING_SINGLE_BEATS : 0;
+    end
     last = (pc % 2 == 1) ? RING_PAIR_BEATS + RING_PAIR_GAP : RING_JOIN_BEATS;
     return ring_singles[pc] * RING_SINGLE_BEATS + last;
   endfunction
@@ -552,7 +564,9 @@ module nhe_tb;
     step = offset - ring_singles[pc] * RING_SINGLE_BEATS;
     bank1_end = RING_BANK0_BEATS + RING_BANK1_BEATS;
     for (int lane = 0; lane < 4; lane++) keys[lane] = ring_filler(pc, hash_mult);
-    if (offset >= 0 && step < 0) begin
+    if (offset >= 0 && walk_slot >= 0) begin
+      for (int lane = 0; lane < 4; lane++) keys[lane] = walk_zero_key;
+    end else if (offset >= 0 && step < 0) begin
       for (int lane = 0; lane < 4; lane++) keys[lane] = ring_keys[offset / RING_SINGLE_BEATS];
     end else if (step >= 0 && pc % 2 == 1) begin
       if (step < RING_PAIR_BEATS) begin
@@ -1306,6 +1320,42 @@ module nhe_tb;
     end
   endtask
 
+  // Brings every even spill queue through slot by bin 0 spills and leaves it one past.
+  task automatic run_walk_job(input longint base [PSEUDO_CHANNELS], input int slot);
+    job_t   job;
+    int     beats;
+    longint adds_before [PSEUDO_CHANNELS];
+    walk_slot = slot;
+    beats = 0;
+    for (int pc = 0; pc < PSEUDO_CHANNELS; pc++) begin
+      int here;
+      here = int'((pc_adds[pc] - base[pc]) % 16);
+      ring_singles[pc] = (pc % 2 == 0) ? (slot - here + 16) % 16 : 0;
+      if (ring_singles[pc] > WALK_SINGLES_MAX) begin
+        fail($sformatf("pseudo-channel %0d: spill queue at slot %0d, out of the walk's reach", pc, here));
+        ring_singles[pc] = 0;
+      end
+      if (ring_beats(pc) > beats) beats = ring_beats(pc);
+      adds_before[pc] = pc_adds[pc];
+    end
+    job = default_job();
+    job.kind = KIND_RING;
+    job.key_count = 4 * beats;
+    walk_zero_key = key_for_bin(0, job.hash_mult, $urandom);
+    run_job(job, 1'b1);
+    walk_slot = -1;
+
+    // one add for each spill, none coalesced
+    for (int pc = 0; pc < PSEUDO_CHANNELS; pc++) begin
+      int expected;
+      expected = (pc % 2 == 0) ? ring_singles[pc] + 1 : 0;
+      if (pc_adds[pc] - adds_before[pc] != expected) begin
+        fail($sformatf("pseudo-channel %0d: %0d spill adds in the walk to slot %0d, expected %0d", pc,
+                       pc_adds[pc] - adds_before[pc], slot, expected));
+      end
+    end
+  endtask
+
   task automatic test_spill_stall();
 
     job_t job;
@@ -1335,6 +1385,9 @@ module nhe_tb;
     job.home = 3;
     run_job(job, 1'b1);
 
+    // bin 0 spilled up to slot 3
+    run_walk_job(ring_base, 3);
+
     // four banks pass 2^15 in one cycle while cmd_ready is held low, then both loaded
     // queues drain with cmd_ready high
     job = default_job();
@@ -1361,6 +1414,9 @@ module nhe_tb;
     // two entries opened in one cycle at slot 7, and an offer joining the entry at slot 12
     set_ready(READY_RANDOM, 90, 0);
     run_ring_job(ring_base);
+
+    // bin 0 spilled up to slot 15
+    run_walk_job(ring_base, 15);
 
     // spills queued behind a held cmd1_ready when rst_ch0_n aborts the job
     set_ready(READY_ALWAYS, 100, 0);
