@@ -36,12 +36,13 @@ layers = ["M8", "M9"]
 except = ["_33039_", "_33040_", "_33704_", "u_axi.abort_request$_DFF_P_"]
 reason = "netlist and logic change by design and base layers where the new cells stand and the changed nets run; the ECO removes three released gates that the new logic replaces, and adds the abort request register as a sink of a released clk_cfg leaf"
 
-# ECO size, from the change that the netlist comparison finds (ECO record,
-# run 031): one register, its enable and the job controller's and ID's new
-# logic, with the gates that they replace and the nets whose pins change.
+# ECO size, from the change that the netlist comparison finds and the one
+# hold buffer (specification, section 15.4): one register, its enable, the
+# job controller's and ID's new logic, the gates that they replace and the
+# nets whose pins change, with the neighbours that the router moved.
 [[goal]]
 figure = "cells_added"
-max = 33
+max = 34
 
 [[goal]]
 figure = "cells_removed"
@@ -57,7 +58,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 95
+max = 97
 
 # ------------------------------------------------------------------------------
 # Modes

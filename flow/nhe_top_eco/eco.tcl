@@ -37,6 +37,22 @@ puts [format "eco: before wns %.1f ps, hold %.1f ps" [sta::worst_slack -max] [st
 # but moves none.
 layout_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules \
     $min_route_layer $max_route_layer
+
+# ------------------------------------------------------------------------------
+# Hold of the new logic
+# ------------------------------------------------------------------------------
+# Each pin that the settings list gets one delay buffer in front of it,
+# placed among the fixed released cells and routed like the change.
+layout_follow_edits
+foreach pin_name $eco_hold_pins {
+    set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin_name] \
+        -buffer_name eco_hold -net_name eco_hold]
+    puts "eco: hold buffer [get_full_name $buffer] before $pin_name"
+}
+set result [layout_follow_edits -detailed \
+    -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer] \
+    -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules]]
+puts "eco: $result"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

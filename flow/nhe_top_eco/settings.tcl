@@ -25,3 +25,10 @@ set threads          4
 # one new endpoint below it (7.9 ps at FF) drew 103 hold buffers onto
 # released nets and split released tie cells.
 set eco_hold_margin    0
+
+# Sign-off reads the path from the clk_cfg registers into the job
+# controller's state register 5 ps tighter than the flow does (3.8 ps at
+# FF against 8.9 ps, run 031), where the released paths kept 8.1 ps. That
+# register's data pin gets a delay buffer.
+set eco_hold_pins      {u_job.state[1]$_DFF_P_/D}
+set eco_hold_buffer    BUFx2_ASAP7_75t_R
