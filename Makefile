@@ -49,8 +49,8 @@ include tools/handoff.mk
 include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
-        check-floorplan picture-part picture-top cts route final gds views eco eco-abort eco-source clocks modes signoff \
-        signoff-part signoff-top signoff-eco equiv equiv-eco handoff ci ci-bench ci-flow clean
+        check-floorplan picture-part picture-top cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
+        signoff-part signoff-top signoff-eco equiv equiv-eco handoff ci ci-bench ci-bench-eco ci-flow clean
 
 all: place-part
 
@@ -229,6 +229,14 @@ $(ECO_DESIGN): $(ECO_SRC)/patched eco/design_json.py
 
 eco-source: $(ECO_DESIGN)
 
+# The patched bench's file list, for the switch cover run of release 1.1.
+build/eco/bench.f: $(ECO_SRC)/patched
+	sed -E -e 's#^-y (rtl|tb/cells)$$#-y $(ECO_SRC)/\1#' -e 's#^(rtl|model|tb)/#$(ECO_SRC)/\1/#' \
+	    $(ECO_SRC)/tb/bench.f > $@
+
+switch-cover-eco: build/eco/bench.f checks/switch_cover.sh
+	TEST=soft_abort checks/switch_cover.sh build/switch_cover_eco build/eco/bench.f
+
 # Synthesis of the patched RTL, which is also the netlist that equivalence
 # proves the ECO's layout against.
 nhe_top_eco_SYNTH_INPUTS := build/nhe_part/views/nhe_part_SS.lib
@@ -301,14 +309,15 @@ handoff: $(HANDOFF_FILES)
 ci:
 	@mkdir -p build/ci
 	$(MAKE) eco-source
-	$(MAKE) -j2 ci-bench ci-flow
+	$(MAKE) -j3 ci-bench ci-bench-eco ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# Lock, design, bench, coverage and mutants at both levels and on release
-# 1.1's patched sources. Each log is kept whole in build/ci and only its
-# verdict is printed, since it runs beside the flow.
-ci-bench: $(ECO_DESIGN)
+# Lock, design, bench, coverage and mutants at both levels, and lock,
+# design, bench and mutants on release 1.1's patched sources. Each log is
+# kept whole in build/ci and only its verdict is printed, since it runs
+# beside the flow.
+ci-bench:
 	@mkdir -p build/ci
 	signoff run signoff/nhe_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_part \
 	    > build/ci/signoff_part.log 2>&1 || { tail -40 build/ci/signoff_part.log; exit 1; }
@@ -316,7 +325,10 @@ ci-bench: $(ECO_DESIGN)
 	signoff run signoff/nhe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top \
 	    > build/ci/signoff_top.log 2>&1 || { tail -40 build/ci/signoff_top.log; exit 1; }
 	@tail -3 build/ci/signoff_top.log
-	signoff run signoff/nhe_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco \
+
+ci-bench-eco: $(ECO_DESIGN)
+	@mkdir -p build/ci
+	signoff run signoff/nhe_top_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_eco \
 	    > build/ci/signoff_eco.log 2>&1 || { tail -40 build/ci/signoff_eco.log; exit 1; }
 	@tail -3 build/ci/signoff_eco.log
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # switch_cover.sh
-# Clock-switch covers and assertions in the bin_change run
+# Clock-switch covers and assertions in a bench run
 # ============================================================================
 set -u
 
@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 
 build=${1:-build/switch_cover}
 file_list=${2:-tb/bench.f}
+test=${TEST:-bin_change}
 seed=${SEED:-1}
 jobs=${JOBS:-4}
 
@@ -69,10 +70,10 @@ fi
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-log=$build/bin_change.log
+log=$build/$test.log
 coverage=$build/coverage.dat
 rm -f "$coverage"
-timeout 300 "$build/obj/Vnhe_tb" +test=bin_change "+seed=$seed" \
+timeout 300 "$build/obj/Vnhe_tb" "+test=$test" "+seed=$seed" \
   "+verilator+coverage+file+$coverage" > "$log" 2>&1
 status=$?
 if grep -q '%Error\|%Warning\|nhe_clock_switch:\|ERROR' "$log"; then
@@ -81,7 +82,7 @@ if grep -q '%Error\|%Warning\|nhe_clock_switch:\|ERROR' "$log"; then
 fi
 [ "$status" -eq 0 ] || fail "run exited with $status (see $log)"
 last=$(grep -v '^- ' "$log" | tail -n 1)
-[ "$last" = "BENCH PASS" ] || fail "bin_change did not pass (see $log)"
+[ "$last" = "BENCH PASS" ] || fail "$test did not pass (see $log)"
 [ -s "$coverage" ] || fail "no coverage file written"
 
 # ----------------------------------------------------------------------------
