@@ -13,7 +13,7 @@ index e90c4a9..e1a51f8 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/model/nhe_ref_pkg.sv b/model/nhe_ref_pkg.sv
-index c14a8f6..6186d5c 100644
+index c14a8f6..921eefe 100644
 --- a/model/nhe_ref_pkg.sv
 +++ b/model/nhe_ref_pkg.sv
 @@ -39,10 +39,13 @@ package nhe_ref_pkg;
@@ -72,16 +72,19 @@ index c14a8f6..6186d5c 100644
        return RESP_SLVERR;
      end
      return RESP_OKAY;
-@@ -114,6 +138,60 @@ package nhe_ref_pkg;
+@@ -114,6 +138,45 @@ package nhe_ref_pkg;
      return {ID_MAGIC, 8'(key_lanes), ID_VERSION};
    endfunction
  
 +  // ==========================================================================
 +  // Abort
 +  // ==========================================================================
-+  // Bounds in clk_bd cycles. A partition cycle is never longer than a clk_bd
-+  // cycle, so partition events are counted in clk_bd cycles too.
-+  localparam int ABORT_STOP_CYCLES = 8;
++  // Bounds in clk_bd cycles. DONE and ABORTED come at most ABORT_DONE_CYCLES
++  // after the latest of the write response of ABORT (or the release of the
++  // last reset), the move of every command presented up to 8 cycles after
++  // the abort began, and, for an abort within CLEAR_END_CYCLES of the write
++  // response of START, that many cycles after it, by which every bank clear
++  // has ended.
 +  localparam int ABORT_DONE_CYCLES = 64;
 +  localparam int CLEAR_END_CYCLES  = 160;
 +
@@ -110,24 +113,6 @@ index c14a8f6..6186d5c 100644
 +  // sets ABORTED anyway, and nothing of an ABORT is kept for a later job.
 +  function automatic bit abort_acts(abort_point_t point);
 +    return point == AT_RUN;
-+  endfunction
-+
-+  // Latest time for DONE and ABORTED: 64 cycles after the latest of the
-+  // write response (or the release of the last reset), the move of every
-+  // command presented when the abort began, and the end of a bank clear
-+  // that was running then. A clear ends at most 160 cycles after the write
-+  // response of START.
-+  function automatic longint abort_done_deadline(longint response_cycle, longint last_move_cycle,
-+                                                 bit clear_running, longint start_cycle);
-+    longint latest;
-+    latest = response_cycle;
-+    if (last_move_cycle > latest) begin
-+      latest = last_move_cycle;
-+    end
-+    if (clear_running && start_cycle + CLEAR_END_CYCLES > latest) begin
-+      latest = start_cycle + CLEAR_END_CYCLES;
-+    end
-+    return latest + ABORT_DONE_CYCLES;
 +  endfunction
 +
    // ==========================================================================
@@ -204,7 +189,7 @@ index 8428cf0..31c0415 100644
 +
  endmodule
 diff --git a/rtl/nhe_job_ctl.sv b/rtl/nhe_job_ctl.sv
-index 2d00510..803af20 100644
+index 2d00510..4dd9929 100644
 --- a/rtl/nhe_job_ctl.sv
 +++ b/rtl/nhe_job_ctl.sv
 @@ -12,6 +12,7 @@ module nhe_job_ctl
@@ -245,7 +230,7 @@ index 2d00510..803af20 100644
            state_next = ABORT;
          end else if (&done_seen) begin
            state_next = RELEASE;
-@@ -333,6 +336,14 @@ module nhe_job_ctl
+@@ -333,6 +336,19 @@ module nhe_job_ctl
      else $error("nhe_job_ctl: job values changed while ctl_start is high or about to rise");
    c_job_values_held: cover property (@(posedge clk) disable iff (!rst_n || !reset_seen)
      ctl_start && !start_next);
@@ -257,6 +242,11 @@ index 2d00510..803af20 100644
 +  a_abort_falls_with_start: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
 +    $fell(ctl_abort) |-> $fell(ctl_start))
 +    else $error("nhe_job_ctl: ctl_abort fell while ctl_start stayed high");
++
++  // The abort request acts only while switching or running
++  a_abort_request_ignored: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
++    (abort_request && !any_channel_reset && !(state inside {SWITCH, RUN})) |=> !$rose(job_aborted))
++    else $error("nhe_job_ctl: abort request taken outside the switching and running states");
  `endif
  
  endmodule
@@ -289,27 +279,25 @@ index f3eb391..dc33577 100644
      .cfg_key_count      (cfg_key_count),
      .cfg_home           (cfg_home),
 diff --git a/tb/nhe_tb.sv b/tb/nhe_tb.sv
-index 4702673..7b2b042 100644
+index 4702673..2eb394a 100644
 --- a/tb/nhe_tb.sv
 +++ b/tb/nhe_tb.sv
-@@ -1789,6 +1789,889 @@ module nhe_tb;
+@@ -1789,6 +1789,899 @@ module nhe_tb;
      print_figures();
    endtask
  
 +  // ==========================================================================
 +  // Software abort
 +  // ==========================================================================
-+  // Port events in clock edge times: the last write response, the last rise
-+  // of cfg_irq (one clk_cfg cycle after DONE is set) and the last fall of
-+  // each cmd_valid.
++  // Port event times. cfg_irq rises one clk_cfg cycle after DONE is set.
 +  localparam realtime CFG_PERIOD = 2.0;
 +  localparam realtime BD_PERIOD  = 1.0;
 +
-+  realtime     response_edge = -1.0;
++  realtime     response_edge         = -1.0;
 +  realtime     earlier_response_edge = -1.0;
-+  realtime     irq_edge      = -1.0;
-+  realtime     valid_fall [4] = '{-1.0, -1.0, -1.0, -1.0};
-+  bit          commands_barred = 1'b0;
++  realtime     irq_edge              = -1.0;
++  realtime     valid_fall [4]        = '{-1.0, -1.0, -1.0, -1.0};
++  bit          commands_barred       = 1'b0;
 +  logic [11:0] seen_address;
 +  logic [31:0] seen_data;
 +
@@ -319,7 +307,7 @@ index 4702673..7b2b042 100644
 +  end
 +  always @(posedge cfg_irq) irq_edge = $realtime;
 +
-+  // No command from ABORTED until the port answers a START with OKAY
++  // No command from ABORTED to the next START
 +  for (genvar n = 0; n < 4; n++) begin : gen_barrier
 +    always @(cmd_valid[n]) begin
 +      if (cmd_valid[n] !== 1'b1) begin
@@ -346,7 +334,12 @@ index 4702673..7b2b042 100644
 +    return real'(cycles) * BD_PERIOD;
 +  endfunction
 +
-+  // Latest command move on any channel, at its clock edge
++  // Commands moved on every channel since time zero
++  function automatic longint commands_moved();
++    return accepted[0] + accepted[1] + accepted[2] + accepted[3];
++  endfunction
++
++  // Last command move
 +  function automatic realtime last_move();
 +    realtime latest;
 +    latest = -1.0;
@@ -369,7 +362,7 @@ index 4702673..7b2b042 100644
 +    #(call_time - $realtime);
 +  endtask
 +
-+  // START, or START with ABORT, with the bookkeeping of start()
++  // START with the bookkeeping of start()
 +  task automatic open_job(job_t job);
 +    ck_run = 4'hF;
 +    for (int n = 0; n < CHANNELS; n++) begin
@@ -402,8 +395,8 @@ index 4702673..7b2b042 100644
 +    take_start(job, response, response_edge);
 +  endtask
 +
-+  // A write of CTRL judged by the model. An ABORT that may act starts the
-+  // command stop of 8 clk_bd cycles from its write response.
++  // CTRL write judged by the model. An ABORT while BUSY starts the 8-cycle
++  // command stop at its write response.
 +  task automatic write_control(input logic [31:0] word, input bit busy, input bit held_off, output realtime answer);
 +    logic [1:0] response;
 +    logic [1:0] expected;
@@ -427,7 +420,7 @@ index 4702673..7b2b042 100644
 +    done_edge = (irq_edge > since) ? irq_edge - CFG_PERIOD : -1.0;
 +  endtask
 +
-+  // READY, the key column and DONE; the tables must match the model
++  // Whole job, exact tables
 +  task automatic complete_job(job_t job, output logic [31:0] status);
 +    bit      ready;
 +    realtime done_edge;
@@ -474,8 +467,7 @@ index 4702673..7b2b042 100644
 +    acknowledge(status);
 +  endtask
 +
-+  // After DONE of an aborted job: status, the abort bound, no command from
-+  // ABORTED on, and the key reads stopped before the next START
++  // Aborted job after DONE
 +  task automatic close_aborted(string name, realtime began, realtime latest, realtime done_edge);
 +    logic [31:0] status;
 +    realtime     deadline;
@@ -642,8 +634,7 @@ index 4702673..7b2b042 100644
 +    clear_stream_stats();
 +  endtask
 +
-+  // DONE waits for the held command, then comes within the bound of its move,
-+  // or of the release of the channel's reset when release_by_reset is set.
++  // ABORT against a held command, ended by cmd_ready or the channel's reset
 +  task automatic abort_held_command(int held, bit spill, bit release_by_reset);
 +    job_t        job;
 +    logic [1:0]  start_response;
@@ -832,8 +823,7 @@ index 4702673..7b2b042 100644
 +    end
 +  endtask
 +
-+  // The job runs to DONE whatever the ABORT does; the tables are judged only
-+  // without ABORTED.
++  // Job to DONE with or without ABORTED
 +  task automatic complete_or_abort(job_t job, output logic [31:0] status);
 +    bit      ready;
 +    realtime done_edge;
@@ -864,7 +854,7 @@ index 4702673..7b2b042 100644
 +    read_status(status);
 +    if (status !== 32'h0F00_0000) fail($sformatf("STATUS %08h after an ABORT with no job", status));
 +
-+    // START with ABORT while idle starts a job; while busy it is refused as a START
++    // START with ABORT, idle and then busy
 +    prepare(job);
 +    configure(job);
 +    start_word(job, 32'h3, response);
@@ -876,6 +866,16 @@ index 4702673..7b2b042 100644
 +      begin
 +        while (!(stream_position[5] >= stream_keys[5].size() / 2)) @(posedge clk_bd);
 +        write_control(32'h3, 1'b1, 1'b0, answer);
++
++        // CTRL with bits 1:0 clear, ABORT with a partial strobe, bit 1 written elsewhere
++        write_control(32'h0, 1'b1, 1'b0, answer);
++        write_control(32'hFFFF_FFFC, 1'b1, 1'b0, answer);
++        u_axi.write(REG_CTRL, 32'h2, 4'h3, response);
++        if (response !== write_response(REG_CTRL, 32'h2, 4'h3, 1'b1, 1'b0)) begin
++          fail($sformatf("ABORT with strobe 3 while BUSY: response %b", response));
++        end
++        write_register(REG_STATUS, 32'h6, write_response(REG_STATUS, 32'h6, 4'hF, 1'b1, 1'b0));
++        write_register(REG_IRQ_ENABLE, 32'h3, write_response(REG_IRQ_ENABLE, 32'h3, 4'hF, 1'b1, 1'b0));
 +      end
 +    join
 +    done_after = irq_edge - CFG_PERIOD - start_response_time;
@@ -911,11 +911,13 @@ index 4702673..7b2b042 100644
 +    realtime     aimed;
 +    realtime     start_edge;
 +    string       reply;
++    longint      moved;
 +
 +    // ABORT straight after START, inside the switch settle time
 +    prepare(job);
 +    configure(job);
 +    open_job(job);
++    moved = commands_moved();
 +    if (!switch_pending) fail("restart case without a bin change");
 +    u_axi.write_pair(REG_CTRL, 32'h1, REG_CTRL, 32'h2, response, abort_response);
 +    take_start(job, response, earlier_response_edge);
@@ -928,9 +930,7 @@ index 4702673..7b2b042 100644
 +    if (target < 0) begin
 +      wait_irq(abort_edge, 3000.0, done_edge);
 +      switch_abort_delay = done_edge - abort_edge;
-+      for (int n = 0; n < CHANNELS; n++) begin
-+        if (dram[n].zero_writes != 0) fail($sformatf("ABORT while the switches move: channel %0d started the job", n));
-+      end
++      if (commands_moved() != moved) fail("ABORT while the switches move: a partition started the job");
 +      close_aborted(phase_name(PHASE_SWITCH), abort_edge, abort_edge, done_edge);
 +      return;
 +    end
@@ -944,6 +944,7 @@ index 4702673..7b2b042 100644
 +    aim_response(aimed);
 +    start_word(job, 32'h1, response);
 +    start_edge = response_edge;
++    if (commands_moved() != moved) fail("ABORT while the switches move: a partition started the job");
 +    wait_irq(abort_edge, 3000.0, done_edge);
 +    reply = "SLVERR";
 +    if (response === RESP_OKAY) reply = "OKAY";
@@ -1018,10 +1019,10 @@ index 4702673..7b2b042 100644
 +                  reset_at, latest, done_edge);
 +  endtask
 +
-+  // ABORT answered cycles clk_cfg cycles after the first clk_cfg edge that
-+  // follows the release of rst_bd_n. BUSY stays set there until the clk_cfg
-+  // domain has seen the clk_bd domain running again. The job must first
-+  // reach READY, which shows that no earlier ABORT was kept.
++  // ABORT answered a number of clk_cfg cycles after the first clk_cfg edge
++  // that follows the release of rst_bd_n, where BUSY still holds until the
++  // clk_cfg domain sees the clk_bd domain running. Each job must first reach
++  // READY, which shows that no earlier ABORT was kept.
 +  task automatic abort_around_bd_release(int cycles, bit with_start);
 +    job_t         job;
 +    logic [1:0]   response;
@@ -1065,7 +1066,7 @@ index 4702673..7b2b042 100644
 +    if (with_start) word = "START with ABORT";
 +    busy = "clear";
 +    if (point == AT_RESET) busy = "set";
-+    $display("%t rst_bd_n: %s answered %0.0f ns after the release, DONE %0.0f ns after it, BUSY %s at the write",
++    $display("%t rst_bd_n: %s answered %0.1f ns after the release, DONE %0.1f ns after it, BUSY %s at the write",
 +             $realtime, word, answer - release_at, done_edge - release_at, busy);
 +    close_aborted($sformatf("%0d clk_cfg cycles from the release of rst_bd_n", cycles), reset_at, release_at, done_edge);
 +  endtask
@@ -1099,7 +1100,7 @@ index 4702673..7b2b042 100644
 +    close_aborted("in the first access after rst_cfg_n", answer, latest, done_edge);
 +  endtask
 +
-+  // A channel reset with no job; ABORT and START with ABORT change nothing
++  // ABORT around a reset with no job
 +  task automatic abort_idle_reset(int channel);
 +    logic [31:0] status;
 +    realtime     answer;
@@ -1138,14 +1139,13 @@ index 4702673..7b2b042 100644
 +    irq_enable = 1'b1;
 +    set_ready(READY_ALWAYS, 100, 0);
 +
-+    // with no job: a channel reset, then ABORT and START with ABORT
++    // no job, then START with ABORT
 +    abort_idle_reset($urandom_range(3));
 +    sweep_job = reduced_job(600);
 +    sweep_job.home = 3;
 +    abort_without_job(sweep_job, done_after, move_after);
 +
-+    // switch phase, each with a bin change: the delay to DONE, then START at
-+    // the DONE edge and in the first cycle after it, in each bin
++    // switch phase with a bin change, then START at DONE and one cycle after
 +    job = small_job(400);
 +    job.full = 1'b1;
 +    restart_after_abort(job, -1);
@@ -1161,7 +1161,7 @@ index 4702673..7b2b042 100644
 +    abort_in_phase(job, PHASE_CLEAR, 20.0, response, done_edge);
 +    exact_job(small_job(400));
 +
-+    // a spill add held by cmd_ready with an entry queued behind it
++    // held spill add
 +    held = $urandom_range(3);
 +    abort_held_command(held, 1'b1, 1'b0);
 +    exact_job(reduced_job(400));
@@ -1182,7 +1182,7 @@ index 4702673..7b2b042 100644
    task automatic run_test(string name);
  
      case (name)
-@@ -1803,6 +2686,7 @@ module nhe_tb;
+@@ -1803,6 +2696,7 @@ module nhe_tb;
        "keycount":         test_keycount();
        "lanes":            test_lanes();
        "scan":             test_scan();
@@ -1191,7 +1191,7 @@ index 4702673..7b2b042 100644
          fail($sformatf("unknown test %s", name));
        end
 diff --git a/tb/nhe_tb_axi_master.sv b/tb/nhe_tb_axi_master.sv
-index 838f8ad..3d94cb0 100644
+index 838f8ad..130f039 100644
 --- a/tb/nhe_tb_axi_master.sv
 +++ b/tb/nhe_tb_axi_master.sv
 @@ -258,6 +258,19 @@ module nhe_tb_axi_master
@@ -1200,7 +1200,7 @@ index 838f8ad..3d94cb0 100644
  
 +  // Two writes back to back, the second presented as soon as the first has
 +  // its response, so that its response follows three clk_cfg cycles later.
-+  // The caller holds the port, so the request process stays idle meanwhile.
++  // The task holds the port, so the request process stays idle meanwhile.
 +  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
 +                            input logic [11:0] second_address, input logic [31:0] second_data,
 +                            output logic [1:0] first_response, output logic [1:0] second_response);
