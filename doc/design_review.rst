@@ -237,3 +237,67 @@ listed below as P1 to P6. P7 to P9 were found in the closure runs that followed 
      - serious
      - The thinned M6 of the bus band keeps every strap that crosses a pin piece inside it, and the FIFO macro straps are lengthened to the end pieces and joined to each piece.
      - Run 027 and the drop checks of runs 028 and 030.
+
+5 Review of the Software Abort ECO
+==================================
+
+Release 1.1 adds the ABORT bit of CTRL as a functional ECO on the released top (specification, section 4.3). The plan
+of the change was reviewed first, and the detailed design (the RTL change with Tomato-NHE Interface Specification,
+sections 3, 4, 8 and 10) was then given to one more reviewer with the requirements and the specification alone, who
+worked concrete cases through it in a simulation of the patched RTL. The findings of both are below. The runs named
+are those of the patched bench, run 031.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - E1
+     - START without a bin change, then ABORT 20 clk_bd cycles later: the partitions finish their bank clear before sts_done, so DONE comes about 145 cycles after ABORT's write response, where a bound counted from that response alone gives 64. With a spill add presented and cmd2_ready held low, DONE never comes and START gets SLVERR until a reset.
+     - serious
+     - The bound counts from the latest of ABORT's write response, the move of every presented command and the end of every bank clear. A job whose sequencer holds cmd_ready low is ended only by that channel's reset or rst_bd_n, as section 4 of the interface specification says.
+     - soft_abort: ABORT during the bank clear with the bound checked, and ABORT with a presented command held behind cmd_ready, DONE only after cmd_ready rises or rst_ch_n, then within the bound.
+   * - E2
+     - An ABORT accepted at the clk_cfg edge that sets DONE, or in the cycles after rst_bd_n while BUSY is still high: a request level taken like START stays pending, and the next job enters its switching state and aborts with no key counted.
+     - serious
+     - The request is a one-clk_cfg-cycle pulse at the accepted write, and only the switching and running states act on it. An RTL assertion checks the pulse length.
+     - soft_abort: ABORT in each cycle around the end of a job and around rst_bd_n's release, then a job that must end exact and not ABORTED.
+   * - E3
+     - An ABORT taken as the last sts_done is seen wins, so a complete and exact job reports ABORTED. Key beats of an aborted job that still stream when the next intake opens are counted in the next job.
+     - minor
+     - The interface specification states both: the first outcome in sections 3.3 and 8, and in section 4 that software stops the sequencers' key reads before the next START.
+     - soft_abort: ABORT swept across the last sts_done, each outcome one of the two allowed, the tables exact when not ABORTED.
+   * - E4
+     - ABORT's write response in the same cycle as ctl_start rises, with no bin change: a partition sees ctl_start a cycle before ctl_abort and starts its bank clear, so DONE comes 150 clk_bd cycles after ABORT, while the bound as first written counted only a clear already running when the abort began.
+     - minor
+     - The third event of the bound is, for an abort within 160 clk_bd cycles of START's write response, the point 160 cycles after that response.
+     - soft_abort: ABORT 20 clk_bd cycles after START's write response in the full bin, DONE 112 ns after that response against the 224-cycle bound. The reviewer's sweep over the first cycles after START is not in the bench.
+   * - E5
+     - A second command waiting in the command port becomes presented when the first moves just after ABORT, and cmd0_ready is then held low for 600 cycles: DONE comes 624 cycles after ABORT, beyond a bound that counts only commands presented when the abort began.
+     - minor
+     - The second event is the move of every command presented up to 8 clk_bd cycles after the abort began, as the rule that no new command is presented from then on gives.
+     - The reviewer's simulation only. soft_abort holds one spill add behind cmd_ready, and the entry queued behind it is dropped by the abort, so no second command is presented.
+   * - E6
+     - An ABORT whose write response comes as the engine finds every partition done is ignored, and STATUS reads DONE without ABORTED, while the access table said that an ABORT while BUSY aborts the job.
+     - minor
+     - The access table and section 10.2 give the condition: the write must come no later than the cycle in which every partition is found done.
+     - soft_abort: ABORT swept across the end of the job.
+   * - E7
+     - An ABORT during the switches' move before READY ends the job about 15 clk_bd cycles after START is taken, while a switch may take 17, so ck_ch must run past DONE.
+     - minor
+     - Section 10.2 asks ck_ch{n} to run until DONE is set and SWITCH_DONE reads 4'hF.
+     - soft_abort: ABORT before READY with a bin change, and the switch assertions of every run. The switch cover script on soft_abort hit every cover of all eight switches.
+   * - E8
+     - An RTL in which the request also acts in the release state passes every bench run, because the line between an ABORT in time and one too late lies inside the job controller, and the bench allows either outcome there.
+     - minor
+     - An assertion in nhe_job_ctl fails if the request sets ABORTED outside the switching and running states.
+     - On a scratch copy with that fault, soft_abort stops at the assertion in its sweep across the end of a job.
+
+The reviewer found no fault in the RTL. ABORT in each state of the job controller, at both clk_bd edges at which the
+request is sampled, ABORT with START in one write, during each reset, its hold-off and a reset's drain, and a
+bin change after an aborted job were worked through and gave the outcome that the specification states. The time
+from ABORT's write response to DONE was 18 to 30 clk_bd cycles against the 32 of the derivation in section 10.2.

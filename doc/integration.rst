@@ -422,3 +422,32 @@ The integrator should also note the limits below.
 - From an unknown power-up state the simulator clears the partitions' reset synchronizers only at their clock's first
   edge (section 4). The benches judge the power-up reset from its fourth clk_bd edge; an integrator's own
   simulation from random initial values should allow the same.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 adds a software abort to release 1.0 as a functional ECO on the released top. The partition, its views and
+its layout are release 1.0's. What an integrator meets is listed below.
+
+========================  ============================================================================================
+Item                      Release 1.1 against release 1.0
+========================  ============================================================================================
+CTRL                      Bit 1 ABORT ends the running job through the drain of a reset abort, with ABORTED and DONE
+                          (Tomato-NHE Interface Specification, sections 3.3, 4 and 10.2). Bit 0 START is unchanged
+ID                        Version field (bits 7:0) reads 2, so 0x4E48_0402 with four key lanes
+Other registers           Unchanged
+Pins                      Unchanged in name, place, layer and shape, at both levels
+Outline, grid, bumps      Unchanged. The ECO adds 34 cells in the strip and removes 3
+Port budgets and clocks   Unchanged. The top's worst setup is +1.1 ps and worst hold +8.1 ps, as in release 1.0
+Scan                      The new register is a scan flop in the chain of scan_in[17], which grows from 1,590 to
+                          1,591 flops and now inverts
+Views                     ``make handoff`` builds release 1.1's top into build/handoff/nhe_top_eco/, named
+                          nhe_top_eco.* and nhe_top_eco_MODE[_CORNER].*, each holding the cell nhe_top, beside
+                          release 1.0's in build/handoff/nhe_top/ and the partition's in build/handoff/nhe_part/
+========================  ============================================================================================
+
+A job whose sequencer holds cmd{n}_ready low on a presented command cannot be aborted by software, and is ended only by
+rst_ch{n}_n or rst_bd_n. Software stops the sequencers' key reads of an aborted job before the next START. An abort
+before READY during a bin change needs ck_ch{n} until DONE is set and SWITCH_DONE reads 4'hF.
+

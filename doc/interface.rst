@@ -12,6 +12,10 @@ In the tables below n is the channel (0 to 3) and k the pseudo-channel (0 or 1).
 ck_ch{n} in the full bin (mode full_bin) and clk_bd in the reduced bin (mode reduced_bin). KEY_LANES, the number of key
 lanes per pseudo-channel, is 4 unless a build sets it to 2 or 3.
 
+This edition describes release 1.1, which adds the ABORT bit of CTRL and reads version 2 in ID. Release 1.0 has no
+ABORT bit: a write of CTRL with bit 1 set acts there as a write with bit 1 clear, and ID reads version 1. Ports, timing
+and every other register are the same in both releases.
+
 
 1 Block Ports
 =============
@@ -162,16 +166,16 @@ whole 32-bit word. Reserved bits read as 0 and ignore writes.
 ======  ==========  ======  ===========  ===========================================================
 Offset  Name        Access  Reset value  Fields
 ======  ==========  ======  ===========  ===========================================================
-0x000   CTRL        W       0x0000_0000  Bit 0 START, write 1 to start a job, reads as 0
+0x000   CTRL        W       0x0000_0000  Bit 0 START, write 1 to start a job. Bit 1 ABORT, write 1 to end the job. Read as 0
 0x004   STATUS      R, W1C  see 3.2      Job status, see 3.2
 0x008   HASH_MULT   RW      0x0000_0000  Bits 31:0 hash multiplier
 0x00C   KEY_COUNT   RW      0x0000_0000  Bits 31:0 keys per pseudo-channel
 0x010   JOB_CFG     RW      0x0000_0000  Bits 1:0 HOME channel, bit 8 BIN_SEL (1 full bin on ck_ch, 0 reduced bin on clk_bd)
 0x014   IRQ_ENABLE  RW      0x0000_0000  Bit 0 enables cfg_irq on DONE
-0x018   ID          R       0x4E48_0401  Bits 31:16 0x4E48, bits 15:8 KEY_LANES, bits 7:0 version 1
+0x018   ID          R       0x4E48_0402  Bits 31:16 0x4E48, bits 15:8 KEY_LANES, bits 7:0 version 2
 ======  ==========  ======  ===========  ===========================================================
 
-ID reads 0x4E48_0201 in a build with KEY_LANES = 2 and 0x4E48_0301 with KEY_LANES = 3.
+ID reads 0x4E48_0202 in a build with KEY_LANES = 2 and 0x4E48_0302 with KEY_LANES = 3.
 
 3.2 STATUS fields
 -----------------
@@ -182,9 +186,9 @@ When a DONE or ABORTED event and a clearing write meet in one cycle, the bit sta
 ======  ============  ======  =====  ===================================================================
 Bits    Field         Access  Reset  Meaning
 ======  ============  ======  =====  ===================================================================
-0       BUSY          R       0      Set when START is accepted, cleared when DONE is set
+0       BUSY          R       0      Set when START is accepted, cleared when DONE is set. Not cleared by rst_cfg_n
 1       DONE          W1C     0      Job finished or aborted
-2       ABORTED       W1C     0      The job was aborted by a reset, set together with DONE
+2       ABORTED       W1C     0      The job was aborted by ABORT or a reset, set together with DONE
 3       READY         R       0      Every switch is done and every partition has cleared its banks
 15:8    LOST          R       0      Bit 2n+k, a count of channel n, pseudo-channel k was lost
 23:16   OVERRUN       R       0      Bit 2n+k, a key beat of channel n, pseudo-channel k was dropped
@@ -208,14 +212,27 @@ Write or read at an unmapped or unaligned offset                           SLVER
 Write to ID                                                                SLVERR    none
 Write to HASH_MULT, KEY_COUNT or JOB_CFG while BUSY                        SLVERR    none
 Write to HASH_MULT, KEY_COUNT, JOB_CFG or IRQ_ENABLE otherwise             OKAY      register written
-Write to CTRL with bit 0 clear                                             OKAY      none
-Write to CTRL with bit 0 set while BUSY                                    SLVERR    no job starts
-Write to CTRL with bit 0 set during a reset or its hold-off (section 10)   SLVERR    no job starts
+Write to CTRL with bits 1:0 clear                                          OKAY      none
+Write to CTRL with bit 0 set while BUSY                                    SLVERR    no job starts, no abort
+Write to CTRL with bit 0 set during a reset or its hold-off (section 10)   SLVERR    no job starts, no abort
 Write to CTRL with bit 0 set otherwise                                     OKAY      job starts, BUSY set
+Write to CTRL with bit 1 set and bit 0 clear while BUSY, in time (below)   OKAY      job aborted (section 10.2)
+Write to CTRL with bit 1 set and bit 0 clear while BUSY, too late          OKAY      none, DONE without ABORTED
+Write to CTRL with bit 1 set and bit 0 clear while not BUSY                OKAY      none
 Write to STATUS                                                            OKAY      DONE and ABORTED cleared by 1s
 Read of CTRL                                                               OKAY      data 0
 Read of any other mapped register                                          OKAY      register value
 =========================================================================  ========  ==========================
+
+Bit 1 of CTRL acts only on the job that is running when the write is accepted, and nothing of it is kept for a later
+job. A write with bits 0 and 1 set therefore gets the response of a START and never aborts: while BUSY it gets
+SLVERR, and while not BUSY there is no job to abort, so it starts one. While a reset aborts the job, or while its
+hold-off runs with BUSY still high, an ABORT gets OKAY and changes nothing that the reset does not, as section 10.2
+gives. An ABORT is in time when its write response comes no later than the clk_bd cycle in which the engine finds
+every partition done. It then aborts the job, even if the tables are complete. An ABORT that comes later has no
+effect, and the job ends with DONE and without ABORTED. Seen at the ports, an ABORT answered no later than the job's
+last command move is in time, and one answered as DONE is set is too late. Between the two either outcome can occur,
+and ABORTED then tells which of them happened.
 
 The port takes one write and one read at a time and answers each in order. The write address and write data may
 arrive in either order or together. A read and a write of the same register that are in flight together may be
@@ -240,8 +257,12 @@ Software runs a job in the steps below. Every channel takes part in every job.
 7. Read the histogram from DRAM as section 7 gives it, once the sequencers have applied every command they accepted
    before DONE was set.
 
-The job ends only when every pseudo-channel has received its KEY_COUNT keys. There is no abort command. A job whose keys
-do not arrive is ended by a reset, and rst_bd_n ends it on every channel.
+The job ends only when every pseudo-channel has received its KEY_COUNT keys, or when it is aborted. Software ends a job
+whose keys do not arrive by writing CTRL with ABORT set, and then waits for DONE as in step 6, which comes with
+ABORTED set within the bound of section 10.2. A sequencer that holds cmd{n}_ready low on a presented command holds
+the abort too, and such a job is ended only by rst_ch{n}_n or rst_bd_n. Before the next START software stops the
+sequencers' key reads of the aborted job: intake opens again at the next job's READY, and key beats that still arrive
+then are counted in that job.
 
 A job with KEY_COUNT = 0 is legal. It clears the spill tables and writes a result table of zeros.
 
@@ -368,6 +389,16 @@ not specified and the bench must not check it.
      - SLVERR.
    * - START during a reset or its hold-off
      - SLVERR.
+   * - ABORT while no job runs, or ABORT and START in one write
+     - As section 3.3 gives. Nothing is kept for a later job.
+   * - ABORT during a reset, its hold-off or a reset's abort
+     - OKAY. The reset's abort goes on unchanged.
+   * - ABORT in the cycle in which the last partition's done is taken
+     - The abort wins. ABORTED is set, although the tables may be complete.
+   * - ABORT against a presented command that cmd{n}_ready holds
+     - The command is held and completes when accepted. DONE waits for it.
+   * - ABORT against key beats that still arrive
+     - Ignored from the abort on, and counted in the next job if they arrive after its READY.
    * - AXI read and write of one register in flight together
      - The order is free.
    * - DONE or ABORTED event and a W1C write in one cycle
@@ -436,21 +467,32 @@ be missed, and BUSY falling shows the end.
 10.2 Abort
 ----------
 
-A reset of rst_bd_n or of any rst_ch{n}_n during a job (BUSY high) aborts it. The outcome is as below.
+A write of CTRL with ABORT set while BUSY and in time (section 3.3), or a reset of rst_bd_n or of any rst_ch{n}_n
+during a job (BUSY high), aborts the job. The abort begins at the reset's assertion or at the write response of
+ABORT. The outcome is as below.
 
 - A reset partition drops cmd{n}_valid at once. Every other partition presents no new command from 8 clk_bd cycles
-  after the reset is asserted. It may complete the command it was presenting, which holds until cmd{n}_ready.
+  after the reset is asserted, or after the write response of ABORT. It may complete the command it was presenting,
+  which holds until cmd{n}_ready.
 - STATUS.ABORTED and DONE are set together, and BUSY cleared, at most 64 clk_bd cycles after the latest of three
-  events. These are the release of the last reset, the move of every command that was presented when the abort began,
-  and the end of every bank clear that was running then.
+  events. These are the release of the last reset (for an ABORT, its write response), the move of every command
+  presented up to 8 clk_bd cycles after the abort began, and, for an abort that begins within 160 clk_bd cycles of
+  the write response of START, the point 160 cycles after that response, by which every bank clear of the job has
+  ended.
 - After ABORTED is set, no command is presented until the next START is accepted.
 - DFI beats are ignored from the abort on. No merge word or write-back word of the aborted job reaches a later job.
 - The DRAM tables hold undefined values. The next job is exact.
 
 An abort by rst_bd_n resets every partition, so no acknowledge is awaited and ABORTED and DONE follow its release.
+An ABORT resets nothing, so the switches keep the job's select and the next job with the same BIN_SEL needs no move.
+An ABORT before READY while the switches move lets them finish, and ck_ch{n} must then run until DONE is set and
+SWITCH_DONE reads 4'hF, since a switch can take longer than the drain.
+A sequencer that holds cmd{n}_ready low on a presented command holds DONE as long, so such a job is ended only by
+rst_ch{n}_n or rst_bd_n.
 
-A partition that is not in reset finishes a running bank clear before it acknowledges the abort. The clear ends at
-most 160 clk_bd cycles after the write response of START, as derived below. A partition clock cycle is never longer
+A partition that is not in reset finishes its bank clear before it acknowledges the abort, and one that sees
+ctl_start before ctl_abort starts the clear even so. The clear ends at most 160 clk_bd cycles after the write
+response of START, as derived below. A partition clock cycle is never longer
 than a clk_bd cycle, so partition cycles are counted as clk_bd cycles.
 
 ====================================================================================  ======
@@ -469,6 +511,21 @@ In a job that is not aborted, the end of the clear sets READY within 4 more clk_
 synchronizer and a register.
 With an abort during the bank clear, ABORTED and DONE can therefore come up to 224 clk_bd cycles after the write
 response of START.
+
+The 64 cycles after the last event hold the drain below, counted for an ABORT, whose request reaches nhe_job_ctl in the
+clk_bd cycle after its write response. A reset's abort takes the same path after the job controller's synchronizer.
+
+==========================================================================================  ======
+Term                                                                                        Cycles
+==========================================================================================  ======
+Request taken by nhe_job_ctl and ctl_abort register                                         2
+Partition's synchronizer of ctl_abort (2), clock phase (1) and pipelines emptied (8)        11
+sts_done register, its synchronizer in nhe_job_ctl (2) and the state change                 4
+FIFO flush                                                                                  5
+ctl_start low, the partition's synchronizer (2), clock phase (1) and sts_done low (1)       5
+sts_done low seen (2), FINISH, job_finished and its register in the clk_cfg domain          5
+Total, against the bound of 64                                                              32
+==========================================================================================  ======
 
 10.3 After a reset ends
 -----------------------

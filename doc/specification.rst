@@ -249,6 +249,24 @@ every reset. It then flushes nhe_sum and all eight FIFOs, sets ABORTED and DONE,
 Because the flush waits for the acknowledges, a merge word sent before the abort can no longer enter a FIFO after it.
 The bounds that verification checks are in Tomato-NHE Interface Specification, section 10.
 
+4.3 Software abort (release 1.1)
+--------------------------------
+
+Release 1.1 ends a job on a write of CTRL with ABORT set, through the drain above and without a reset. The change is
+made in nhe_axi_lite and nhe_job_ctl alone. The partitions, their layout and the FIFOs are as in release 1.0.
+
+nhe_axi_lite registers an abort request for one clk_cfg cycle when it accepts such a write with OKAY while BUSY. clk_cfg
+is synchronous to clk_bd, so the request enters nhe_job_ctl with no synchronizer and is sampled at two clk_bd edges.
+In the switching and running states nhe_job_ctl takes it as it takes a channel reset, and goes to its abort state.
+Every later step is the reset abort's, so ctl_abort rises only with ctl_start high and falls with it, and ABORTED and
+DONE are set together. In every other state the request is ignored, and because it is a pulse and not a level, an
+ABORT that meets the end of a job, a reset or a reset's abort leaves nothing for the next job to take. In the running
+state the request is tested ahead of the partitions' done status, so an ABORT that meets the last sts_done wins.
+
+A write with START and ABORT set needs no term of its own. While BUSY it gets SLVERR as a START, and a write with
+SLVERR changes nothing. While not BUSY there is no job, so the request is not raised and the START proceeds.
+The new register is a scan register in an existing chain of the top.
+
 
 5 Clocks
 ========
@@ -741,9 +759,10 @@ bin_change         Jobs alternating between the bins, switch assertions, ck_ch s
 spill_stall        Hot bins with cmd_ready held low 0 to 20 cycles and long enough to fill the queues, four banks
                    crossing 2^15 in one cycle with the queue full and with one entry free, bins sharing a word 1 to 3
                    cycles apart, two back-to-back jobs of which only the first spills, the round-robin order of the
-                   adds once cmd_ready stays high, and a job that walks each queue's tail to a chosen entry (slice 1
+                   adds once cmd_ready stays high, a job that walks each queue's tail to a chosen entry (slice 1
                    to entry 7, slice 0 to entry 12) before opening two entries in one cycle and absorbing into an
-                   entry while the command port holds another
+                   entry while the command port holds another, and two jobs that spill bin 0 in slice 0 with single
+                   openings at entries 2 and 3 and at entries 13 to 15
 resets             Each reset alone and together at its minimum length, in mid-traffic, from a random start state,
                    with its start swept across the cycles of a merge and a write-back transfer, after odd and even job
                    counts, and an access in the first cycle after each reset ends
@@ -758,6 +777,13 @@ spill_pairs        A spill held in the command port by a low cmd_ready, then bin
                    and on odd pseudo-channels of channels 0 and 2 bank 3 opening the entry that bank 0 joins a beat later
 scan               Scan shift with random data, then a reset and an exact job, and jobs in both bins with scan_clk
                    running and parked high
+soft_abort         Release 1.1 only. ABORT while idle, with START in one write, while the switches move in a bin
+                   change, in the bank clear with the bound checked, in key intake on all eight pseudo-channels, in
+                   the merge and in write-back, against a spill add held by cmd_ready and a spill clear held until
+                   rst_ch_n, at every clk_cfg cycle from a job's last command move to DONE, during a channel reset,
+                   its abort and hold-off, around the release of rst_bd_n and after rst_cfg_n. Each aborted job is
+                   followed by an exact one, START is tried at the DONE edge and one cycle later, and no command may
+                   be presented from ABORTED until the next START
 =================  ====================================================================================================
 
 The builds with KEY_LANES of 2 and 3 run lanes, keycount and workload_full. Every run that streams keys prints the
@@ -803,6 +829,8 @@ sign-off runs and is built only by tb/run_bench.sh, on the RTL.
 - No spill add or result write before the spill clears of a job, spill clears in address order, and no command after
   ABORTED, in the reference model's DRAM checks.
 - No word at a full buffer and no more credits than buffer places in nhe_stream_pipe, and no spill queue overflow.
+- In release 1.1, ctl_abort high only while ctl_start is high and falling only with it, by assertions in nhe_job_ctl,
+  and the abort request high for one clk_cfg cycle at most, by an assertion in nhe_axi_lite.
 
 Besides the bench, the project's own checks run a scan shift simulation through every chain and a short four-state run
 in which no control output is unknown after reset, with SRAM models that start at X. Sign-off runs the bench on the RTL
@@ -834,3 +862,63 @@ The RTL is frozen at commit 3399b68. The last changes before the freeze came fro
 written with constant part-selects (the mutant check's reading of the RTL) and the simulation-only assertions that
 now start at the first reset (gate-level runs from random starts). After the freeze an RTL change needs a reason from
 a report, a review or a failing test, named in its commit.
+
+Release 1.1 changes the RTL only through the patch in eco/, which make applies to a copy of the RTL, model and bench
+(section 15). The released files stay as frozen, so that make still builds release 1.0.
+
+
+15 Release 1.1 ECO
+==================
+
+15.1 Netlist change
+-------------------
+
+Release 1.1 is built from release 1.0's final top database. The patched RTL is synthesized with the top's own script
+and constraints, and this netlist is what equivalence proves the ECO's layout against. The netlist that the layout
+takes on is the same netlist with the released scan flops, scan enables and chains carried over by register name,
+so that a comparison finds only the functional change. The one new register, the abort request in nhe_axi_lite, is a
+scan flop stitched into the released chain next to the register of its unit whose name sorts nearest
+(flow/nhe_top_eco/eco_netlist.py). The chain through scan_in[19] gains one flop.
+
+The layout then takes on this netlist. Cells and wires that still serve stay, and the router's netlist comparison
+adds what the change needs and removes released gates that are left without a load. The hand-placed clock cells are
+compared as well, and the stage fails if one of them changed.
+
+15.2 Placement, routing and repair
+----------------------------------
+
+Every released cell is fixed in place before the change, so new cells find free sites among them and no released
+cell moves. Fillers are removed and placed again once the design is routed. Only the nets whose pins changed are
+routed again, in detail. The repair step then runs as in the top's flow, on the constraints that hold every mode,
+with the flow's setup margin and no hold margin: it mends what the change breaks, and the released paths keep the
+margins that release 1.0 was signed off with. With the flow's hold margin of 10 ps, one new endpoint at 7.9 ps drew
+103 hold buffers onto released nets. That endpoint, the data pin of the job controller's state register 1, read
+8.9 ps at FF in the flow but 3.8 ps in sign-off, where the released paths keep 8.1 ps, so it gets one delay buffer
+(BUFx2) and then reads 21.4 ps in the flow. The final stage writes the files of release 1.1's top as for release 1.0.
+
+15.3 Sign-off of the ECO
+------------------------
+
+Release 1.1's top has its own sign-off configuration, which includes the top's limits and times all three modes. Its
+frozen table compares the final layout with release 1.0's: ports, pins, pin order, outline, the place of every
+released cell, the clock trees and the upper grid layers M8 and M9 must be unchanged, except for the three released
+gates that the change removes and the new register, which is a new sink on a released clk_cfg leaf. Its goals bound
+the size of the change (section 15.4). The project's own checks run on both top databases.
+
+15.4 Size of the change
+-----------------------
+
+The change that the netlist comparison finds, with the one hold buffer of section 15.2, and the goals that the ECO's
+sign-off holds it to are below (run 031).
+
+==========================  =======  =================================================================================
+Figure                      Goal     Source
+==========================  =======  =================================================================================
+Cells added                 34       The abort request register (1), its write decode (2), the job controller's next
+                                     state in the switching and running states (23), the ID read data (7) and the
+                                     hold buffer (1)
+Cells removed               3        Released gates of the same logic that the new gates replace
+Cells resized or moved      0        Released cells are fixed, and the repair finds nothing to mend
+Nets rerouted               97       The 85 nets whose pins change in the netlist, the 2 of the hold buffer, and 10
+                                     neighbours that the router moved
+==========================  =======  =================================================================================
