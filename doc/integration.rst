@@ -13,7 +13,9 @@ The final layouts are those of run 030, release 1.0. The die is 490.32 x 158.49 
 with 3.024 um channels between them, and the top's FIFO SRAMs stand in two columns at the west and east ends. The ports, registers
 and protocol rules are given in Tomato-NHE Interface Specification, and the design in Tomato-NHE Specification. Run
 numbers refer to runs/README.rst. Both levels pass their whole sign-off in all three modes on one layout, and every
-project check passes (run 030), so the design is signed off at release 1.0.
+project check passes (run 030), so the design is signed off at release 1.0. Release 1.1 adds a software abort as a
+functional ECO on the released top and is signed off beside it (run 031). Section 10 lists what it changes, and the
+figures of the other sections hold for both releases unless section 10 says otherwise.
 
 
 1 Pins and Layers
@@ -334,8 +336,9 @@ apart from the block's. Every site must be connected, because the block's figure
 ================
 
 ``make handoff`` builds the views of both levels from the final layouts into build/handoff/LEVEL/, LEVEL being nhe_part
-or nhe_top. Each file is also a make target of its own path. Make builds the final layouts first where they are missing
-or older than their sources. The files are below, 17 per level and 34 in all.
+or nhe_top, and those of release 1.1's top as LEVEL nhe_top_eco (section 10). Each file is also a make target of its own
+path. Make builds the final layouts first where they are missing or older than their sources. The files are below, 17
+per level and 51 in all.
 
 =====================  ==========================================================  ===============================
 File                   Content                                                     Made by
@@ -359,7 +362,8 @@ read-back stops on any gap that the constraint check finds, and a failed check l
 views leave out driving cells, uncertainty and derates, which the level above applies to the whole arc.
 
 ``make handoff`` built all 34 files from the final layouts of a clean checkout in run 030, and each of the six
-standalone constraint files read back with no fault. The top's abstract check matched all 1,514 signal pins to the
+standalone constraint files read back with no fault. In run 031 it built all 51, and release 1.1's abstract matched
+all 1,514 signal pins and its three constraint files read back with no fault. The top's abstract check matched all 1,514 signal pins to the
 layout and noted that the M9 supply pins and one obstruction shape of each layer reach past the outline, so a
 neighbour placed against the block's edge must allow for them.
 
@@ -407,9 +411,10 @@ timing derates the partition's capture clock and its input buffers, so the two d
 9 Known Limits and Open Items
 =============================
 
-signoff/pending is empty at release 1.0: both levels pass their whole sign-off and every project check passes
-(run 030), and both pass the release bars (``signoff run --release``). The partition's mutant check catches 26 of 30
-mutants and 14 of 20 in the control logic, and the top's 29 of 30 and 16 of 20.
+signoff/pending is empty at release 1.0 and at release 1.1: both levels and release 1.1's top pass their whole
+sign-off and every project check passes (runs 030 and 031), and they pass the release bars (``signoff run
+--release``). The partition's mutant check catches 26 of 30 mutants and 16 of 20 in the control logic (run 031), and
+the top's 29 of 30 and 16 of 20 in both releases.
 
 The integrator should also note the limits below.
 

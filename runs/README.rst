@@ -62,6 +62,9 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 029  nhe_top   make signoff, gate-level fail   +1.1       0            +8.1        none             0      n/a
 030  nhe_part  release 1.0, whole sign-off      +9.5       0            +6.5        none             0      n/a
 030  nhe_top   release 1.0, whole sign-off      +1.1       0            +8.1        none             0      n/a
+031  nhe_part  both releases, sign-off         +9.5       0            +6.5        none             0      n/a
+031  nhe_top   release 1.0 top, sign-off       +1.1       0            +8.1        none             0      n/a
+031  nhe_top   release 1.1 ECO top, sign-off   +1.1       0            +8.1        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -137,3 +140,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
   run that failed from a random power-up state.
 - ``030_release.rst``: release 1.0, make signoff and make handoff from a
   clean checkout, and the release bars of both levels.
+- ``031_release_1_1.rst``: release 1.1, the software abort as an ECO on the
+  released top, its netlist change, repair and frozen figures, and make
+  signoff of both releases from a clean checkout.

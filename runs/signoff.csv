@@ -30,3 +30,19 @@ nhe_top,setup_slack_ns,0.001079
 nhe_top,synth_cells,19859
 nhe_top,timed_endpoints,46182
 nhe_top,wire_length_um,376786
+nhe_top_eco,bench_key_lanes,4
+nhe_top_eco,bench_keys_per_pc_cycle,4
+nhe_top_eco,cell_area_um2,4606.14
+nhe_top_eco,core_area_um2,76381.6
+nhe_top_eco,die_area_um2,77710.8
+nhe_top_eco,excepted_endpoints,3402
+nhe_top_eco,exceptions,47
+nhe_top_eco,hold_slack_ns,0.008098
+nhe_top_eco,lane_rate,1
+nhe_top_eco,max_delays_ns,3.40667
+nhe_top_eco,period_ns,0.666667
+nhe_top_eco,power_mw,504.089
+nhe_top_eco,setup_slack_ns,0.001079
+nhe_top_eco,synth_cells,19903
+nhe_top_eco,timed_endpoints,46188
+nhe_top_eco,wire_length_um,377102
