@@ -412,8 +412,8 @@ timing derates the partition's capture clock and its input buffers, so the two d
 =============================
 
 signoff/pending is empty at release 1.0 and at release 1.1: both levels and release 1.1's top pass their whole
-sign-off and every project check passes (runs 030 and 031), and they pass the release bars (``signoff run
---release``). The partition's mutant check catches 26 of 30 mutants and 16 of 20 in the control logic (run 031), and
+sign-off and every project check passes (runs 030 and 031). Both levels passed the release bars (``signoff run
+--release``) at release 1.0 (run 030), and release 1.1's configuration passed them in run 031. The partition's mutant check catches 26 of 30 mutants and 16 of 20 in the control logic (run 031), and
 the top's 29 of 30 and 16 of 20 in both releases.
 
 The integrator should also note the limits below.

@@ -106,7 +106,8 @@ Design Review, section 5) adds E4 to E8. An RTL copy in which the request
 also acts in the release state passed every bench run, so nhe_job_ctl now
 asserts that the request sets ABORTED only while switching or running, and
 soft_abort stops at that assertion on such a copy. The switch cover script
-on soft_abort hit all five covers of all eight clock switches.
+on soft_abort (``make switch-cover-eco``, commit cd587aa) hit all five
+covers of all eight clock switches, with no switch assertion firing.
 
 The partition's mutants 94 and 98 act only at slice 0's spill queue
 entries 15 and 3 with a bin-0 spill. spill_stall now walks the tail with
