@@ -130,7 +130,13 @@ commit passed ``.ci/run`` with an empty HOME in 34 minutes beside it.
    SIGNOFF PASS nhe_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The partition and release 1.0's top left runs/signoff.csv as run 030 wrote
-it, and the ECO wrote its first rows.
+it, and the ECO wrote its first rows. ``signoff run --release`` on the ECO's
+configuration then passed, with its figures within those rows:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS nhe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 ==============================  ==================  ==================  ==================
 Figure                          nhe_part            nhe_top, 1.0        nhe_top_eco, 1.1
