@@ -68,6 +68,9 @@ def true_flops(text):
             return match.group(0)
         base, flavour = kind.groups()
         pin = dict(PIN.findall(pins))
+        # A spare flop drives nothing, so no output can see it.
+        if base == "DFFHQN" and "QN" not in pin and name.startswith("spare_"):
+            return f"{indent}// {name}: spare flop without a load, left out"
         index = sum(counts.values())
         counts[base] += 1
         prefix = f"equiv_{index}"

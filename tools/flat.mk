@@ -14,6 +14,10 @@ FLAT_DIR_nhe_top_eco    := build/nhe_top_eco/flat
 FLAT_INPUTS_nhe_top     := build/nhe_top/17_final.odb build/nhe_part/17_final.odb flow/nhe_top/flat_timing.tcl \
                            flow/nhe_top/settings.tcl flow/kit.tcl flow/common/flat_timing.tcl \
                            flow/common/fixed_insertion.tcl tools/flat.mk
+FLAT_DIR_nhe_top_r12    := build/nhe_top_r12/flat
+FLAT_INPUTS_nhe_top_r12 := build/nhe_top_r12/17_final.odb build/nhe_part_r12/17_final.odb flow/nhe_top_r12/flat_timing.tcl \
+                           flow/nhe_top_r12/settings.tcl flow/nhe_top/flat_timing.tcl flow/nhe_top/settings.tcl \
+                           flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
 FLAT_INPUTS_nhe_top_eco := build/nhe_top_eco/17_final.odb build/nhe_part/17_final.odb flow/nhe_top_eco/flat_timing.tcl \
                            flow/nhe_top_eco/settings.tcl flow/nhe_top/settings.tcl flow/kit.tcl \
                            flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
@@ -33,7 +37,7 @@ $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).txt: $(FLAT_INPUTS_$(1)) constraints/nhe_top_fla
 	@grep '^flat: ' $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out
 endef
 
-$(foreach level,nhe_top nhe_top_eco,\
+$(foreach level,nhe_top nhe_top_eco nhe_top_r12,\
     $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),flat,$(mode),$(corner))))) \
     $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),fixed,$(mode),$(corner))))))
 
@@ -43,7 +47,7 @@ fixed_results = $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # ------------------------------------------------------------------------------
 # Verdicts
 # ------------------------------------------------------------------------------
-.PHONY: flat-timing fixed-insertion flat-timing-eco fixed-insertion-eco
+.PHONY: flat-timing fixed-insertion flat-timing-eco fixed-insertion-eco flat-timing-r12 fixed-insertion-r12
 
 flat-timing: $(call flat_results,nhe_top) checks/flat_timing_check.py
 	python3 checks/flat_timing_check.py $(call flat_results,nhe_top)
@@ -56,3 +60,9 @@ flat-timing-eco: $(call flat_results,nhe_top_eco) checks/flat_timing_check.py
 
 fixed-insertion-eco: $(call fixed_results,nhe_top_eco) checks/flat_timing_check.py
 	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_eco)
+
+flat-timing-r12: $(call flat_results,nhe_top_r12) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call flat_results,nhe_top_r12)
+
+fixed-insertion-r12: $(call fixed_results,nhe_top_r12) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_r12)

@@ -33,6 +33,15 @@ proc layout_routed_repair {rounds setup_margin hold_margin rules_file bottom_lay
 }
 
 # ------------------------------------------------------------------------------
+# Hold repair of the ends under the margin alone
+# ------------------------------------------------------------------------------
+# Without -hold_missed_only the router also pads ends that already meet the
+# margin narrowly.
+proc layout_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# ------------------------------------------------------------------------------
 # Parasitics of a routed layout for the timer alone
 # ------------------------------------------------------------------------------
 proc layout_extract_for_timing {rules_file} {

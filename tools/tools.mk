@@ -79,9 +79,10 @@ endef
 # Views of a final block
 # ------------------------------------------------------------------------------
 # One session a corner, or the fast view takes the slow clock-to-output.
-# $(1) level, $(2) corner, $(3) stage, $(4) view constraints
+# $(1) level, $(2) corner, $(3) stage, $(4) view constraints, $(5) the
+# block's name where it is not the level's
 define view_rule
-build/$(1)/views/$(1)_$(2).lib: build/$(1)/$(3).odb flow/$(1)/views.tcl flow/$(1)/settings.tcl $(4)
+build/$(1)/views/$(if $(5),$(5),$(1))_$(2).lib: build/$(1)/$(3).odb flow/$(1)/views.tcl flow/$(1)/settings.tcl $(4) $($(1)_VIEW_INPUTS)
 	@mkdir -p build/$(1)/views build/$(1)/logs
 	VIEW_CORNER=$(2) $(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/views_$(2).log flow/$(1)/views.tcl \
 	    > build/$(1)/logs/views_$(2).out 2>&1 || { tail -30 build/$(1)/logs/views_$(2).out; exit 1; }
