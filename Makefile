@@ -50,7 +50,7 @@ include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
         check-floorplan picture-part picture-top cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
-        signoff-part signoff-top signoff-eco equiv equiv-eco handoff ci ci-bench ci-bench-eco ci-flow clean
+        signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 handoff ci ci-bench ci-bench-eco ci-flow clean
 
 all: place-part
 
@@ -163,6 +163,12 @@ picture-top: build/nhe_top/final/nhe_top.gds flow/nhe_top/picture_routed.tcl
 check-floorplan: build/nhe_part/9_detail_place.odb build/nhe_top/9_detail_place.odb
 	python3 checks/floorplan_check.py nhe_part
 	python3 checks/floorplan_check.py nhe_top
+	if [ -f build/nhe_part_r12/9_detail_place.def ]; then \
+	    python3 checks/floorplan_check.py nhe_part --build nhe_part_r12; \
+	fi
+	if [ -f build/nhe_top_r12/9_detail_place.def ]; then \
+	    python3 checks/floorplan_check.py nhe_top --build nhe_top_r12 --part-build nhe_part_r12; \
+	fi
 
 early:
 	@test -f signoff/nhe_part.toml || { echo "early: signoff/nhe_part.toml is missing"; exit 1; }
@@ -176,6 +182,12 @@ early:
 	fi
 	if [ -f build/nhe_top_eco/final/nhe_top.def ]; then \
 	    signoff run signoff/nhe_top_eco.toml --early build/nhe_top_eco/final/nhe_top.def; \
+	fi
+	if [ -f build/nhe_part_r12/9_detail_place.def ]; then \
+	    signoff run signoff/nhe_part_r12.toml --early build/nhe_part_r12/9_detail_place.def; \
+	fi
+	if [ -f build/nhe_top_r12/9_detail_place.def ]; then \
+	    signoff run signoff/nhe_top_r12.toml --early build/nhe_top_r12/9_detail_place.def; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -267,6 +279,102 @@ $(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_top_eco,17_fin
 eco-abort: build/nhe_top_eco/final/nhe_top.gds
 
 # ------------------------------------------------------------------------------
+# Release 1.2: power recovery, a new layout of both levels
+# ------------------------------------------------------------------------------
+# Release 1.2 is release 1.1 with the power patch in eco/ applied after its
+# own patch, to a copy of the RTL, model and bench. The power patch may
+# change RTL files alone: the bench, the model and the bench lists stay as
+# release 1.1 has them, so make stops on a patch that names any other file.
+# Both levels are laid out anew from the patched RTL, in folders of their
+# own, with the released floorplans, grids and pins.
+R12_PATCH      := eco/power_recovery.patch
+R12_SRC        := build/r12/src
+R12_PART       := build/r12/nhe_part.json
+R12_TOP        := build/r12/nhe_top.json
+R12_PART_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/nhe_part_r12/views/nhe_part_$(corner).lib)
+
+$(R12_SRC)/patched: $(ECO_PATCH) $(R12_PATCH) design.json designs/nhe_part.json \
+                    $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/*.f tb/cells/*.sv)
+	@outside=$$(sed -n 's#^+++ b/##p; s#^--- a/##p' $(R12_PATCH) | grep -v '^rtl/[a-z0-9_]*\.sv$$' | sort -u); \
+	if [ -n "$$outside" ]; then echo "r12: $(R12_PATCH) changes files other than RTL: $$outside"; exit 1; fi
+	rm -rf $(R12_SRC)
+	mkdir -p $(R12_SRC)
+	cp -r rtl tb model design.json $(R12_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(R12_SRC) < $(ECO_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(R12_SRC) < $(R12_PATCH)
+	touch $@
+
+$(R12_TOP): $(R12_SRC)/patched eco/release_design.py
+	python3 eco/release_design.py $(R12_SRC) $(R12_SRC)/design.json flow/nhe_top_r12/settings.tcl > $@.tmp
+	mv $@.tmp $@
+
+$(R12_PART): $(R12_SRC)/patched eco/release_design.py designs/nhe_part.json
+	python3 eco/release_design.py $(R12_SRC) designs/nhe_part.json flow/nhe_part_r12/settings.tcl \
+	    $(R12_SRC)/design.json > $@.tmp
+	mv $@.tmp $@
+
+r12-source: $(R12_PART) $(R12_TOP)
+
+# Synthesis of both levels from the patched copy
+$(eval $(call synth_rule,nhe_part_r12,$(R12_PART),$(PART_SDC),$(PART_THREADS),,nhe_part))
+nhe_top_r12_SYNTH_INPUTS := build/nhe_part_r12/views/nhe_part_SS.lib
+$(eval $(call synth_rule,nhe_top_r12,$(R12_TOP),$(TOP_SDC),$(TOP_THREADS),blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,nhe_top))
+
+# Layout. Each stage also depends on the released level's settings, which
+# release 1.2's settings take on, and on the released stage script that
+# its own stage sources where the step is unchanged.
+$(foreach level,nhe_part nhe_top,$(foreach stage,$(PART_STAGES) views clock_report flat_timing ir_check,\
+    $(eval $(level)_r12_$(stage)_INPUTS += flow/$(level)/settings.tcl \
+        $(if $(shell grep -s 'source flow/$(level)/$(stage).tcl' flow/$(level)_r12/$(stage).tcl),flow/$(level)/$(stage).tcl))))
+nhe_part_r12_13_route_repair_INPUTS += flow/nhe_part/port_paths.tcl
+nhe_part_r12_eco_INPUTS             += flow/nhe_part/port_paths.tcl
+nhe_part_r12_VIEW_INPUTS            := $(nhe_part_r12_views_INPUTS)
+nhe_top_r12_LAYOUT_INPUTS := build/nhe_part_r12/views/nhe_part.lef build/nhe_part_r12/views/nhe_part_SS.lib \
+                             build/nhe_part_r12/views/nhe_part_FF.lib
+nhe_top_r12_10_cts_INPUTS += flow/nhe_top/island_roots.tcl flow/nhe_top/tree_padding.tcl \
+                             flow/nhe_top/island_balance.tcl flow/nhe_top/cfg_balance.tcl \
+                             build/nhe_part_r12/reports/clock_17_final_full_bin.rpt \
+                             build/nhe_part_r12/reports/clock_17_final_reduced_bin.rpt
+# Sign-off's extractor is OpenROAD's, which reads some hold paths up to
+# 5 ps tighter than the router's own. The fill stage's DEF is extracted by
+# it, and the last repair starts on that file.
+EXTRACT        := openroad -no_init -no_splash -threads 4 -exit
+
+define signoff_spef_rule
+build/$(1)/16_fill.spef: build/$(1)/16_fill.odb flow/common/parasitics.tcl
+	PARASITICS_LEVEL=$(1) PARASITICS_STAGE=16_fill $(EXTRACT) -log build/$(1)/logs/16_fill_spef.log \
+	    flow/common/parasitics.tcl > build/$(1)/logs/16_fill_spef.out 2>&1 || { tail -20 build/$(1)/logs/16_fill_spef.out; exit 1; }
+endef
+$(foreach level,nhe_part_r12 nhe_top_r12,$(eval $(call signoff_spef_rule,$(level)))$(eval $(level)_eco_INPUTS += build/$(level)/16_fill.spef))
+
+$(call level_stages,nhe_part_r12,$(PART_STAGES))
+$(call level_stages,nhe_top_r12,$(TOP_STAGES))
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,nhe_part_r12,$(corner),17_final,constraints/nhe_part_views.sdc,nhe_part)))
+build/nhe_part_r12/views/nhe_part.lef: build/nhe_part_r12/views/nhe_part_SS.lib
+	@test -f $@ || { echo "views: the slow view's session wrote no $@"; exit 1; }
+
+$(foreach level,nhe_part_r12 nhe_top_r12,$(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,$(level),$(stage),$(mode))))))
+
+define r12_gds_rule
+build/$(1)_r12/final/$(1).gds: build/$(1)_r12/17_final.odb flow/common/gds_merge.py
+	$(GDS_MERGE) -rd def=build/$(1)_r12/final/$(1).def -rd top=$(1) -rd files=build/$(1)_r12/final/$(1).layout_files \
+	    -rd out=$$@ > build/$(1)_r12/logs/gds.out 2>&1 || { tail -20 build/$(1)_r12/logs/gds.out; rm -f $$@; exit 1; }
+	@tail -2 build/$(1)_r12/logs/gds.out
+endef
+$(eval $(call r12_gds_rule,nhe_part))
+$(eval $(call r12_gds_rule,nhe_top))
+
+# Equivalence of both final netlists with the patched RTL
+$(eval $(call equiv_rule,nhe_part_r12,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,,sdc=$(PART_SDC),free,nhe_part))
+$(eval $(call equiv_rule,nhe_top_r12,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part_r12/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,dont_care,nhe_top))
+equiv-r12: build/nhe_part_r12/reports/equiv.rpt build/nhe_top_r12/reports/equiv.rpt
+
+r12-part: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS)
+r12: r12-part build/nhe_top_r12/final/nhe_top.gds \
+     $(foreach level,nhe_part_r12 nhe_top_r12,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # One whole run at a time: each takes most of the machine's memory.
@@ -281,15 +389,33 @@ signoff-top: build/nhe_top/final/nhe_top.gds
 signoff-eco: build/nhe_top_eco/final/nhe_top.gds $(ECO_DESIGN)
 	signoff run signoff/nhe_top_eco.toml -j 8 --record --out build/signoff/nhe_top_eco
 
+signoff-part-r12: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS) $(R12_PART)
+	signoff run signoff/nhe_part_r12.toml -j 8 --record --out build/signoff/nhe_part_r12
+
+signoff-top-r12: build/nhe_top_r12/final/nhe_top.gds $(R12_TOP)
+	signoff run signoff/nhe_top_r12.toml -j 8 --record --out build/signoff/nhe_top_r12
+
 # Release 1.0 and release 1.1 side by side: both levels and the ECO, then the
 # project's own checks on both top databases.
-signoff: gds views clocks eco-abort
+signoff-r11: gds views clocks eco-abort
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco
 	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion ir-check \
 	    checks-eco scan-shift-eco xcheck-eco flat-timing-eco fixed-insertion-eco ir-check-eco
+
+# Release 1.2: both levels, then the project's own checks on them.
+signoff-r12: r12
+	python3 checks/flow_check.py nhe_part_r12 nhe_top_r12
+	$(MAKE) signoff-part-r12
+	$(MAKE) signoff-top-r12
+	$(MAKE) -k checks-r12 scan-shift-r12 xcheck-r12 flat-timing-r12 fixed-insertion-r12 ir-check-r12
+
+# All three releases.
+signoff:
+	$(MAKE) signoff-r11
+	$(MAKE) signoff-r12
 
 include checks/checks.mk
 
@@ -308,8 +434,8 @@ handoff: $(HANDOFF_FILES)
 # first takes four threads, the flow the partition's eight.
 ci:
 	@mkdir -p build/ci
-	$(MAKE) eco-source
-	$(MAKE) -j3 ci-bench ci-bench-eco ci-flow
+	$(MAKE) eco-source r12-source
+	$(MAKE) -j4 ci-bench ci-bench-eco ci-bench-r12 ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
@@ -332,6 +458,17 @@ ci-bench-eco: $(ECO_DESIGN)
 	    > build/ci/signoff_eco.log 2>&1 || { tail -40 build/ci/signoff_eco.log; exit 1; }
 	@tail -3 build/ci/signoff_eco.log
 
+# Lock, design, bench and mutants on release 1.2's patched sources, both
+# levels.
+ci-bench-r12: $(R12_PART) $(R12_TOP)
+	@mkdir -p build/ci
+	signoff run signoff/nhe_part_r12.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_part_r12 \
+	    > build/ci/signoff_part_r12.log 2>&1 || { tail -40 build/ci/signoff_part_r12.log; exit 1; }
+	@tail -3 build/ci/signoff_part_r12.log
+	signoff run signoff/nhe_top_r12.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_top_r12 \
+	    > build/ci/signoff_top_r12.log 2>&1 || { tail -40 build/ci/signoff_top_r12.log; exit 1; }
+	@tail -3 build/ci/signoff_top_r12.log
+
 # The flow at full size through detailed routing and the final files of
 # both levels and of release 1.1's ECO, the routed results held to
 # signoff/pending, each repair step timed in every mode, and the final
@@ -340,9 +477,11 @@ ci-bench-eco: $(ECO_DESIGN)
 # proofs side by side.
 ci-flow:
 	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb build/nhe_top_eco/17_final.odb
-	python3 checks/flow_check.py nhe_part nhe_top nhe_top_eco
+	$(MAKE) -j1 build/nhe_part_r12/17_final.odb $(R12_PART_VIEWS) build/nhe_top_r12/17_final.odb
+	python3 checks/flow_check.py nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12
 	$(MAKE) -j$(MODE_REPORT_JOBS) modes
 	$(MAKE) -j3 equiv equiv-eco
+	$(MAKE) -j2 equiv-r12
 
 clean:
-	rm -rf build/nhe_part build/nhe_top
+	rm -rf build/nhe_part build/nhe_top build/nhe_top_eco build/nhe_part_r12 build/nhe_top_r12 build/eco build/r12

@@ -22,6 +22,9 @@ ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                 "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MAX_CHANNEL = 10.0
+# Spare cells for metal-only changes stand outside the chains, and their
+# groups in the port band beside the port buffers.
+SPARE_PREFIX = "spare_"
 TOP_ASPECT = (2.5, 3.5)
 
 failures = []
@@ -53,17 +56,24 @@ def braced(text, start):
     raise SystemExit("FAIL settings have an unbalanced brace")
 
 
-def read_settings(path):
-    """Plain 'set name value' lines; a braced value is kept as its text."""
+def read_settings(path, given):
+    """Plain 'set name value' lines; a braced value is kept as its text.
+    The given names keep their values, as a later release's settings set
+    them before sourcing these, and $name in a value is replaced."""
     text = Path(path).read_text()
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+", text, re.M):
         start = match.end()
         if text[start] == "{":
             end = braced(text, start)
             settings[match.group(1)] = text[start + 1:end - 1]
         else:
             settings[match.group(1)] = text[start:].split(None, 1)[0]
+    settings.update(given)
+    for name, value in settings.items():
+        for _ in range(4):
+            value = re.sub(r"\$(\w+)", lambda m: settings.get(m.group(1), m.group(0)), value)
+        settings[name] = value
     return settings
 
 
@@ -556,13 +566,15 @@ def check_top_floorplan(placed, settings, sizes, classes):
     strangers = [n for n, (cell, _, x, y, _) in placed["components"].items()
                  if y is not None and y < band - 0.27 - 1e-3 and cell not in fifo_masters and cell != part_master
                  and not cell.startswith("TAPCELL") and not classes.get(cell, "").startswith("CORE SPACER")
-                 and n not in port_cells]
+                 and n not in port_cells and not n.startswith(SPARE_PREFIX)]
     banded = sum(1 for n in port_cells if n in placed["components"]
                  and placed["components"][n][3] is not None and placed["components"][n][3] < band - 0.27 - 1e-3)
     if strangers:
         fail(f"{len(strangers)} cells in the port band are no port buffers, such as {strangers[0]}")
     else:
-        passed(f"the port band holds taps, fill and {banded} port buffers only")
+        spares = sum(1 for n, c in placed["components"].items()
+                     if n.startswith(SPARE_PREFIX) and c[3] is not None and c[3] < band - 0.27 - 1e-3)
+        passed(f"the port band holds taps, fill, {banded} port buffers and {spares} spare cells only")
 
     # Pins: channel ports under their partition, the rest on the north edge.
     signal_pins = {n: p for n, p in placed["pins"].items() if p["use"] not in ("POWER", "GROUND")}
@@ -618,7 +630,8 @@ def check_scan(placed, settings, directions):
     nets = placed["nets"]
     exclude = settings["scan_exclude"]
     scan = {n for n, c in components.items() if re.match(r"SDFHx\d_ASAP7_75t_", c[0])}
-    plain = [n for n, c in components.items() if re.match(settings["scan_flop_pattern"], c[0])]
+    plain = [n for n, c in components.items() if re.match(settings["scan_flop_pattern"], c[0])
+             and not n.startswith(SPARE_PREFIX)]
     stray = [n for n in plain if not fnmatch.fnmatchcase(n, exclude)]
     if stray:
         fail(f"{len(stray)} plain flops outside {exclude} were not swapped, such as {stray[0]}")
@@ -706,19 +719,25 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the finished floorplan")
     parser.add_argument("--placed", help="DEF of the placed design")
     parser.add_argument("--final", nargs="?", const="", metavar="DEF",
-                        help="check the final layout (default build/LEVEL/final/LEVEL.def) in place of the placed one")
+                        help="check the final layout (default build/BUILD/final/LEVEL.def) in place of the placed one")
+    parser.add_argument("--build", help="build folder's name of a later release (default LEVEL)")
+    parser.add_argument("--part-build", default="nhe_part", help="the partition's build folder's name, at the top")
     args = parser.parse_args()
 
+    build = args.build or args.level
     settings_path = Path(f"flow/{args.level}/settings.tcl")
-    floorplan_path = Path(args.floorplan or f"build/{args.level}/6_pins.def")
-    placed_path = Path(args.placed or f"build/{args.level}/9_detail_place.def")
+    floorplan_path = Path(args.floorplan or f"build/{build}/6_pins.def")
+    placed_path = Path(args.placed or f"build/{build}/9_detail_place.def")
     if args.final is not None:
-        placed_path = Path(args.final or f"build/{args.level}/final/{args.level}.def")
+        placed_path = Path(args.final or f"build/{build}/final/{args.level}.def")
     for path in (settings_path, floorplan_path, placed_path):
         if not path.is_file():
             print(f"FAIL {path} is missing")
             return 1
-    settings = read_settings(settings_path)
+    given = {"build_name": build}
+    if args.level == "nhe_top":
+        given["part_build_name"] = args.part_build
+    settings = read_settings(settings_path, given)
     needed = ["utilization", "routed_growth", "macro_halo", "max_route_layer", "pin_layer_v", "core_margin_x",
               "scan_chains", "scan_exclude", "scan_flop_pattern"]
     if args.level == "nhe_part":

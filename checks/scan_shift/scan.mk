@@ -2,7 +2,7 @@
 # scan.mk : scan shift simulation of the final netlists
 # ==============================================================================
 
-.PHONY: scan-shift scan-shift-eco
+.PHONY: scan-shift scan-shift-eco scan-shift-r12
 
 SCAN_DIR       ?= build/scan_shift
 SCAN_THREADS   := 4
@@ -40,3 +40,22 @@ $(SCAN_DIR)/eco/nhe_top/scan.rpt: build/nhe_part/17_final.odb build/nhe_top_eco/
 	@grep '^SCAN' $@
 
 scan-shift-eco: $(SCAN_DIR)/eco/nhe_top/scan.rpt
+
+# Release 1.2's two levels.
+$(SCAN_DIR)/r12/nhe_part/scan.rpt: build/nhe_part_r12/17_final.odb $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	SCAN_BUILD=$(SCAN_DIR)/r12 SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) \
+	    checks/scan_shift/run.sh nhe_part build/nhe_part_r12/final/nhe_part.v \
+	    > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^SCAN' $@
+
+$(SCAN_DIR)/r12/nhe_top/scan.rpt: build/nhe_part_r12/17_final.odb build/nhe_top_r12/17_final.odb $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	SCAN_BUILD=$(SCAN_DIR)/r12 SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) \
+	    checks/scan_shift/run.sh nhe_top build/nhe_part_r12/final/nhe_part.v build/nhe_top_r12/final/nhe_top.v \
+	    > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^SCAN' $@
+
+scan-shift-r12: $(SCAN_DIR)/r12/nhe_part/scan.rpt $(SCAN_DIR)/r12/nhe_top/scan.rpt

@@ -24,7 +24,25 @@ estimate_parasitics -placement
 # The builder would give the SRAM clock pins a macro tree of their own,
 # clocked well before the registers that talk to them. They are taken off
 # here and hung on the nearest leaf of their own gate's register tree below.
+# A macro port with a clock gate of its own has that gate alone on its pin.
+# The gate's clock pin is taken off instead, and the gate later stands in
+# for the leaf copy that a bare pin gets.
+proc port_gate {net pin} {
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            if {[string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        } elseif {[$other getInst] ne [$pin getInst]} {
+            return ""
+        }
+    }
+    return $gate
+}
+
 set lifted {}
+set gated  {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $clock_macro_pins $master]} {
@@ -36,11 +54,18 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || $net eq ""} {
             error "clock tree: [$inst getName]/$pin_name is not connected"
         }
+        set gate [port_gate $net $pin]
+        if {$gate ne ""} {
+            set gate_pin [$gate findITerm CLK]
+            lappend gated [list $gate $inst $pin_name [[$gate_pin getNet] getName]]
+            $gate_pin disconnect
+            continue
+        }
         lappend lifted [list $inst $pin_name [$net getName]]
         $pin disconnect
     }
 }
-puts "clock tree: [llength $lifted] macro clock pins lifted"
+puts "clock tree: [llength $lifted] macro clock pins and [llength $gated] port gates lifted"
 
 # ------------------------------------------------------------------------------
 # Hand-built roots
@@ -338,6 +363,107 @@ dict for {key pins} $macro_groups {
 }
 if {$hung != [llength $lifted]} {
     error "clock tree: [llength $lifted] macro clock pins lifted, $hung hung again"
+}
+
+# Each port gate stands at its macro pin with a copy of the nearest leaf's
+# buffer behind it (a leaf that clocks registers, not only gates), since the gate alone is too weak for the pin (200 ps at
+# SS). The gate is fed from the net one level above the leaf's parent, so
+# that gate and copy take the place of the parent's buffer and the leaf.
+proc drives_flops {net} {
+    foreach pin [$net getITerms] {
+        set master [[$pin getInst] getMaster]
+        if {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gates_hung 0
+foreach entry $gated {
+    lassign $entry gate inst pin_name net_name
+    set net [$block findNet $net_name]
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+
+    set best ""
+    set leaf ""
+    foreach candidate [clock_leaf_nets $net] {
+        set driver [net_driver $candidate]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![drives_flops $candidate]} {
+            continue
+        }
+        set distance [box_distance [$driver getBBox] $pin_x $pin_y]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set leaf $candidate
+        }
+    }
+    if {$leaf eq ""} {
+        error "clock tree: no register leaf of [$net getName] for the port gate [$gate getName]"
+    }
+
+    # The gate is fed one buffer above the leaf's parent. Where the net it
+    # would take is driven by another gate, that gate gets a buffer of the
+    # leaf's cell behind it first: it is too weak for its loads and the port
+    # gate's wire together (159 ps of slew on one bank).
+    set leaf_driver [net_driver $leaf]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set feed_driver [net_driver $feed]
+    if {$feed_driver ne "" && [regexp {^BUF} [[$feed_driver getMaster] getName]]
+        && ![string match port_gate_trunk_* [$feed_driver getName]]} {
+        set feed [[$feed_driver findITerm A] getNet]
+        set feed_driver [net_driver $feed]
+    }
+    if {$feed_driver ne "" && ![regexp {^BUF} [[$feed_driver getMaster] getName]]} {
+        set trunk [odb::dbInst_create $block [$leaf_driver getMaster] port_gate_trunk_$gates_hung]
+        set trunk_net [odb::dbNet_create $block port_gate_trunk_clock_$gates_hung]
+        $trunk_net setSigType CLOCK
+        foreach load [$feed getITerms] {
+            if {![$load isOutputSignal]} {
+                $load disconnect
+                $load connect $trunk_net
+            }
+        }
+        [$trunk findITerm A] connect $feed
+        [$trunk findITerm Y] connect $trunk_net
+        set box [$feed_driver getBBox]
+        $trunk setLocation [$box xMin] [$box yMin]
+        $trunk setPlacementStatus PLACED
+        set feed $trunk_net
+        puts "clock tree: [$trunk getName] behind [$feed_driver getName]"
+    }
+    [$gate findITerm CLK] connect $feed
+
+    set gate_out [$gate findITerm GCLK]
+    set pin_net  [$gate_out getNet]
+    set gate_net [odb::dbNet_create $block port_gate_clock_$gates_hung]
+    $gate_net setSigType CLOCK
+    $gate_out disconnect
+    $gate_out connect $gate_net
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] port_gate_buffer_$gates_hung]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $pin_net
+    incr gates_hung
+
+    if {[place_on_rail_vias $block $rail_grid $buffer $pin_x $pin_y $blocked]} {
+        set box [$buffer getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set spot "fixed on rail vias"
+    } else {
+        $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        set spot "at the pin, no tied rail vias within reach"
+    }
+    set box [$buffer getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    puts [format "clock tree: port gate %s (%s/%s) on %s with %s, leaf driver %.1f um away, buffer %s" \
+        [$gate getName] [$inst getName] $pin_name [$feed getName] [$buffer getName] [expr {$best / $dbu}] $spot]
+}
+if {$gates_hung != [llength $gated]} {
+    error "clock tree: [llength $gated] port gates lifted, $gates_hung hung again"
 }
 
 # ------------------------------------------------------------------------------

@@ -29,6 +29,21 @@ puts [format "eco: before wns %.1f ps, hold %.1f ps" $before_setup $before_hold]
 # Fillers go first, so that hold buffers and resized cells find room, and
 # come back once the changed nets are routed.
 remove_fillers
+
+# Where the level names sign-off's extraction of the fill stage, hold is
+# first repaired on it. The router's own extraction reads some hold paths
+# between clock trees up to 5 ps more optimistic than sign-off does.
+if {[info exists signoff_hold_spef]} {
+    read_spef $signoff_hold_spef
+    puts [format "eco: hold %.1f ps on sign-off's extraction" [sta::worst_slack -min]]
+    layout_follow_edits
+    layout_hold_repair $eco_hold_margin
+    set result [layout_follow_edits -detailed \
+        -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer] \
+        -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules]]
+    puts "eco: $result"
+}
+
 layout_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules \
     $min_route_layer $max_route_layer
 

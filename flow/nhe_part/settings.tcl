@@ -7,9 +7,13 @@ source flow/kit.tcl
 # ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
+# A later release sets its own build name before it sources this file.
+if {![info exists build_name]} {
+    set build_name nhe_part
+}
 set level        nhe_part
-set build_dir    build/nhe_part
-set netlist      $build_dir/synth/nhe_part.v
+set build_dir    build/$build_name
+set netlist      $build_dir/synth/$build_name.v
 set threads      8
 
 set stage_libs   [concat [kit_libs SS] $macro_libs]

@@ -15,8 +15,8 @@ set_thread_count $::env(FLAT_THREADS)
 # ------------------------------------------------------------------------------
 set top_netlist  $build_dir/final/$level.v
 set top_spef     $build_dir/final/$level.spef
-set part_netlist build/nhe_part/final/$part_master.v
-set part_spef    build/nhe_part/final/$part_master.spef
+set part_netlist $part_dir/final/$part_master.v
+set part_spef    $part_dir/final/$part_master.spef
 set flat_sdc     constraints/${level}_flat_$flat_mode.sdc
 
 # ------------------------------------------------------------------------------

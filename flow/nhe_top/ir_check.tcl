@@ -15,7 +15,7 @@ set ir_macro_watts     [dict create fakeregfile_128x64 1.5e-3 fakeregfile_64x64 
 set ir_map_file        ""
 set ir_map_band        0
 set ir_block_pin_layer M5
-set ir_block_maps      [dict create $part_master build/nhe_part/ir/map_$::env(IR_RAIL).txt]
+set ir_block_maps      [dict create $part_master $part_dir/ir/map_$::env(IR_RAIL).txt]
 
 # ------------------------------------------------------------------------------
 # Bumps

@@ -7,15 +7,21 @@ source flow/kit.tcl
 # ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
+# A later release sets its own build names before it sources this file.
+if {![info exists build_name]} {
+    set build_name      nhe_top
+    set part_build_name nhe_part
+}
 set level        nhe_top
-set build_dir    build/nhe_top
-set netlist      $build_dir/synth/nhe_top.v
+set build_dir    build/$build_name
+set netlist      $build_dir/synth/$build_name.v
 set threads      4
 
 # The partition enters as its abstract and its slow timing view.
 set part_master  nhe_part
-set part_lef     build/nhe_part/views/nhe_part.lef
-set part_lib     build/nhe_part/views/nhe_part_SS.lib
+set part_dir     build/$part_build_name
+set part_lef     $part_dir/views/nhe_part.lef
+set part_lib     $part_dir/views/nhe_part_SS.lib
 set stage_libs   [concat [kit_libs SS] $macro_libs [list $part_lib]]
 
 set flow_sdc     constraints/nhe_top_flow.sdc
@@ -204,7 +210,7 @@ set picture_width      1200
 # ------------------------------------------------------------------------------
 # From the clock tree on, every step times the slow and the fast corner,
 # each with the partition's own view of that corner.
-set part_lib_fast      build/nhe_part/views/nhe_part_FF.lib
+set part_lib_fast      $part_dir/views/nhe_part_FF.lib
 set slow_libs          [concat [kit_libs SS] $macro_libs [list $part_lib]]
 set fast_libs          [concat [kit_libs FF] $macro_libs [list $part_lib_fast]]
 
@@ -248,7 +254,7 @@ set island_root_inset      2.0
 # that flat timing does not find (-11.9 ps at channel 2 with a lead of 8 ps,
 # run 028). The command outputs, which a late island helps, kept 55 ps.
 set post_tree_script       flow/nhe_top/tree_padding.tcl
-set part_clock_report      build/nhe_part/reports/clock_17_final_%s.rpt
+set part_clock_report      $part_dir/reports/clock_17_final_%s.rpt
 set island_delay_buffer    BUFx4f_ASAP7_75t_SL
 set island_balance_lead    14.0
 set island_balance_window  6.0
@@ -291,5 +297,5 @@ set eco_hold_margin    10
 
 # The partitions enter the GDS as their own final layout.
 set block_lefs         [list $part_lef]
-set block_gds          [list build/nhe_part/final/nhe_part.gds]
+set block_gds          [list $part_dir/final/nhe_part.gds]
 set gds_pin_copy       ""
