@@ -301,3 +301,51 @@ The reviewer found no fault in the RTL. ABORT in each state of the job controlle
 request is sampled, ABORT with START in one write, during each reset, its hold-off and a reset's drain, and a
 bin change after an aborted job were worked through and gave the outcome that the specification states. The time
 from ABORT's write response to DONE was 18 to 30 clk_bd cycles against the 32 of the derivation in section 10.2.
+
+
+6 Review of the Power Recovery
+==============================
+
+Release 1.2 adds clock gates to release 1.1's RTL (specification, section 16). The patch was given to one reviewer who
+had no part in it, with the requirements, the specification and the interface specification, to work concrete cases
+through it: every job phase, spills and the lost-count saturation, a bin change, scan shift and capture, each reset
+alone and the first cycle after it, a software and a reset abort in each phase, the FIFO macros across their two
+clocks, the macro model's same-edge check, unknown values after power-up and the timing of each enable. The
+reviewer ran release 1.1's bench (18 of 18 runs passed), the same runs four-state in the simulator and the project's
+reset check on the patched RTL, and probes with single enable terms removed. No functional fault was found. The
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P1
+     - The spill queue's gate with its input_valid or offer_valid term removed: the first offer into an empty queue sticks or is lost (thousands of mismatches in a unit bench), and a_gate_holds, which leaves out the offer pipeline, never fires. Removing the stage_valid term does fire it.
+     - minor
+     - Not fixed in release 1.2. Proposed: widen a_gate_holds to the offer pipeline, or compare a copy of the queue with its test enable held high on every output.
+     - None in release 1.2's bench, which is release 1.1's and cannot change. Listed as open.
+   * - P2
+     - The write-back words' gate enabled by wb_accept in place of wb_enable: the spare word is never loaded and one word is issued twice, which the bench catches in all 12 runs ("result bin written twice"), while a_wb_gate, which restates the clear of wb_held and wb_spare, stays silent.
+     - minor
+     - Not fixed in release 1.2. Proposed: two assertions written against the gate's own enable.
+     - The bench catches this case; the assertion covers nothing beyond it. Listed as open.
+   * - P3
+     - Each SRAM port gate is the only driver of its macro clock pin. The clock tree step found no register leaf for the pins and left them on the gates' own nets, clocked about 200 ps after their registers; hold at the tree was -164 ps against -48 ps in the released partition.
+     - serious (layout)
+     - The clock tree step hangs each port gate at its macro pin with a copy of the nearest register leaf's buffer behind it, fed one buffer above that leaf's parent, and gives a gate that feeds leaves straight behind it a buffer first (section 16.3).
+     - Release 1.2's partition: macro pins within the 37.2 ps of skew and 360.9 ps of insertion (run 033).
+   * - P4
+     - The specification and the interface specification still describe one gate a bank, macro pins on the bank's gated clock, and scan_en opening only the bank gates.
+     - minor
+     - Section 16 of the specification describes release 1.2's gates.
+     - Document review.
+
+The reviewer also found that the queue gate's opened and lost_event terms add nothing beside head_valid, so mutants
+that drop them cannot be killed, and that the least setup margin of a new enable is merge_ren into the bank read gates
+(43.0 ps after the clock tree, on placement parasitics). The top's layout, the netlists' scan shift and equivalence
+and the power figures were not part of the review.

@@ -456,3 +456,28 @@ A job whose sequencer holds cmd{n}_ready low on a presented command cannot be ab
 rst_ch{n}_n or rst_bd_n. Software stops the sequencers' key reads of an aborted job before the next START. An abort
 before READY during a bin change needs ck_ch{n} until DONE is set and SWITCH_DONE reads 4'hF.
 
+
+
+11 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with clock gates added for power and both levels laid out anew in the released floorplans
+(Tomato-NHE Specification, section 16). What an integrator meets is listed below.
+
+========================  ============================================================================================
+Item                      Release 1.2 against release 1.1
+========================  ============================================================================================
+Function and registers    Unchanged, ID included
+Pins                      Unchanged in name, place, layer and shape at both levels, held by each level's frozen table
+Outline, grid, bumps      Unchanged; the floorplan, grid and FIFO places come from the released scripts
+Power                     Lower on the workload: the macros' clock pins run only in cycles that use their port, and
+                          idle register groups stop their clocks. The Liberty views' internal power of a partition
+                          follows its own run's activity
+Spare cells               Groups of tied-off gates for metal-only changes at both levels, fixed and outside the
+                          chains (specification, section 16.5), with their places in the release record
+Scan                      Every new clock gate opens on scan_en, so scan shift reaches every register and macro port
+Views                     ``make handoff`` builds release 1.2's views into build/handoff/nhe_part_r12/ and
+                          build/handoff/nhe_top_r12/, each file holding the cells nhe_part and nhe_top
+========================  ============================================================================================
+
+The status of release 1.2 and its figures are in the README and in the release record (runs/033_release_1_2.rst).

@@ -922,3 +922,111 @@ Cells resized or moved      0        Released cells are fixed, and the repair fi
 Nets rerouted               97       The 85 nets whose pins change in the netlist, the 2 of the hold buffer, and 10
                                      neighbours that the router moved
 ==========================  =======  =================================================================================
+
+
+16 Release 1.2 Power Recovery
+=============================
+
+Release 1.2 has release 1.1's function, outlines, ports and pins at both levels, and draws less power on the same
+workload. Its RTL is release 1.1's with a second patch in eco/ (eco/power_recovery.patch), applied after release 1.1's
+patch to a copy of the sources. The patch may change RTL files alone: the bench, the reference model and the bench
+lists are release 1.1's, and make stops on a patch that names any other file. Both levels are laid out anew in the
+released floorplans, with spare cells.
+
+16.1 Targets
+------------
+
+Power is sign-off's power check on the bench's workload_full run, over the whole run, at the typical corner, with the
+SRAM estimates of section 8. Each level's goal is 0.90 of release 1.1's figure (run 031), rounded down. Every other
+target of release 1.1 holds unchanged in all three modes, and no margin of the constraints is given up.
+
+==========  ===================  ==========
+Level       Release 1.1 (mW)     Goal (mW)
+==========  ===================  ==========
+nhe_part    105.577              95.0
+nhe_top     504.089              453.6
+==========  ===================  ==========
+
+The top's figure holds the four partitions at their own runs' figures, the eight FIFO SRAMs and its own cells. The
+SRAM estimates (1.5 mW for each 128x64 macro and 0.8 mW for each 64x64 macro) are fixed for each instance and recover
+nothing. The macro views' own energy, 1.345 pJ on each edge of each clock pin whether or not the port is enabled, is
+the part that follows the clock.
+
+16.2 Clock gates
+----------------
+
+Each gate is an nhe_clock_gate (ICGx1 with a test enable). Every test enable is scan_en, so that scan shift clocks
+every register and every macro port. A gate's enable covers every cycle in which a register behind it takes a value
+that differs from the one it holds, and the registers keep their own load conditions behind the gate, except where
+the table says otherwise.
+
+================  ==================================  =========================================================
+Unit              Clock behind the gate               Enable
+================  ==================================  =========================================================
+nhe_sram_128x64   read and write clock pins            the port's read or write enable; in a bank both are fed
+nhe_sram_64x64                                         from the bank gate, whose enable covers both
+nhe_spill_queue   every register but the credit logic  reset, flush, an offer at the port or in the offer
+                                                       pipeline, an opening in the last cycle, a held entry, or
+                                                       the lost-count event
+nhe_merge         copy sums, buffered entry sums,      their own load enables (read_stage2, read_stage3, load)
+                  output slots
+nhe_cmd_port      command slots                        take
+nhe_cmd_port      write-back words                     wb_enable; outside write-back both words are empty, so
+                                                       the words that the registers would take are never used
+nhe_async_fifo    output buffer words                  a word arriving from the SRAM or leaving
+nhe_stream_pipe   sink buffer                          a word arriving
+================  ==================================  =========================================================
+
+Two assertions guard the gates whose enable is not a register's own load condition: nhe_spill_queue checks that the
+queue has no hit, opening, pop, write or loss to come and its compare and open registers at zero whenever its gate is
+off (a_gate_holds), and nhe_cmd_port that no write-back word is held once wb_enable is low (a_wb_gate).
+
+The key lanes, the partition's job registers, the islands' stream registers and the top's control registers keep
+free clocks. The lanes take a value in 86% of the workload's cycles, the job registers draw 0.19 mW, and the islands'
+stream registers are the port registers whose mean clock arrival sets the top's port budgets (section 9.5).
+
+16.3 Macro port gates in the clock tree
+---------------------------------------
+
+A macro port gate drives one clock pin of 25 fF, which an ICGx1 alone reaches in some 200 ps at SS. The clock tree
+stage therefore takes each port gate off the tree before the build, as it takes off the macro clock pins, and hangs it
+afterwards near the register leaf that stands nearest its macro: the gate stands at the macro pin, fed one buffer
+above the leaf's parent, with a buffer of the leaf's cell between the gate and the pin. Where the net that would feed
+the gate is driven by another gate (a bank gate with its leaves straight behind it), that gate first gets a buffer of
+the leaf's cell behind it. The macro pins then arrive with the registers of their bank within the partition's skew.
+
+16.4 Hold repair on sign-off's extraction
+-----------------------------------------
+
+The router's extractor reads some hold paths between two clock trees up to 5 ps more optimistic than sign-off's
+(OpenROAD's), while within one tree the two agree to about 1 ps. Release 1.1's new hold path read 7.9 ps in the flow and
+3.0 ps on sign-off's extraction of the same database, which is why release 1.1 lists one hold buffer by hand. Release
+1.2's last repair therefore starts on sign-off's extraction of the fill stage's DEF: hold is repaired there on the ends
+under the flow's hold margin alone, the new cells are routed, and the routed repair follows as before. No cell is
+listed by hand.
+
+16.5 Spare cells
+----------------
+
+Each level carries groups of spare cells for metal-only changes, placed after the scan chains are stitched, so that
+no spare joins a chain, and fixed. A group holds the cells below, every input tied low through its own tie cell and
+every output unloaded. The kit has no 2:1 multiplexer, so an AO22 with one of the group's inverters on its select
+serves as one.
+
+=========  ==========================  =====
+Role       Cell                        Count
+=========  ==========================  =====
+NAND2      NAND2x1_ASAP7_75t_R         2
+NOR2       NOR2x1_ASAP7_75t_R          2
+Inverter   INVx1_ASAP7_75t_R           2
+Buffer     BUFx2_ASAP7_75t_R           2
+AO22       AO22x1_ASAP7_75t_R          2
+Flop       DFFHQNx1_ASAP7_75t_R        1 (partition only)
+Tie        TIELOx1_ASAP7_75t_R,        1 each
+           TIEHIx1_ASAP7_75t_R
+=========  ==========================  =====
+
+Groups stand on a grid over each level's own rows (less macros and partitions), so that every point of those rows
+has a group within 30 um (Euclidean) where the groups stay within 1% of the level's cells. At the top the reach is
+widened to 32.5 um and the flop left out to stay within that share. The top's port band holds groups beside its
+port buffers. The places are in each level's build report (reports/spare_cells.rpt) and in the release record.
