@@ -1008,7 +1008,8 @@ listed by hand.
 16.5 Spare cells
 ----------------
 
-Each level carries groups of spare cells for metal-only changes, placed after the scan chains are stitched, so that
+The partition keeps release 1.1's die width, which its settings give, since a die sized from the new netlist
+comes out one die grid step wider. Each level carries groups of spare cells for metal-only changes, placed after the scan chains are stitched, so that
 no spare joins a chain, and fixed. A group holds the cells below, every input tied low through its own tie cell and
 every output unloaded. The kit has no 2:1 multiplexer, so an AO22 with one of the group's inverters on its select
 serves as one.
@@ -1027,6 +1028,6 @@ Tie        TIELOx1_ASAP7_75t_R,        1 each
 =========  ==========================  =====
 
 Groups stand on a grid over each level's own rows (less macros and partitions), so that every point of those rows
-has a group within 30 um (Euclidean) where the groups stay within 1% of the level's cells. At the top the reach is
-widened to 32.5 um and the flop left out to stay within that share. The top's port band holds groups beside its
+has a group within 30 um (Euclidean) where the groups stay within 1% of the level's cells. At the top the flop is left
+out and the reach widened in steps of 0.5 um until the groups fit that share (36 um in run 033). The top's port band holds groups beside its
 port buffers. The places are in each level's build report (reports/spare_cells.rpt) and in the release record.

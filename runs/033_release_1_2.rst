@@ -11,8 +11,11 @@ queues on a gated clock, the merge's data, the command slots and
 write-back words, the FIFOs' output words and the stream sink buffers on
 their own enables. The fixes and their expected gains are those of run 032.
 Both levels were laid out anew from the patched RTL with the released
-floorplan, grid and pin scripts and spare cells, at commit cc30b58 and its
-successors, which change documents only.
+floorplan, grid and pin scripts and spare cells. The first layout (commit
+cc30b58) sized the partition from its own netlist, one die grid step wider
+than release 1.1 (110.16 against 109.728 um), which sign-off's frozen table
+found (545 pins moved, outline changed). Release 1.2's settings now give the
+released die width, and the figures below are of that second layout.
 
 2. Macro port gates in the clock tree
 =====================================
@@ -56,37 +59,40 @@ extraction and repaired the ends under the 10 ps margin there:
 4. Figures
 ==========
 
-The table gives the first layout of each level against release 1.1
+The table gives the second layout of each level against release 1.1
 (run 031). Flow figures are the final stage's, at SS for setup and FF for
 hold.
 
 ==============================  =================  =================  ===================
 Figure                          Release 1.1        Release 1.2 part   Release 1.2 top
 ==============================  =================  =================  ===================
-Power, sign-off (mW)            105.577 / 504.089  79.13 (see below)  see section 5
-Setup, flow (ps)                +8.8 / +0.7        +0.9               -2.8 (u_part0 DFI)
-Hold, flow (ps)                 +7.4 / +10.5       +1.0               +10.0
-Router violations               0 / 0              0                  1 (V6 cut spacing)
-Partition insertion, skew (ps)  341.7, 31.1        360.9, 37.2        n/a
-Island match, worst (ps)        43.9               n/a                67.0 (island 2,
-                                                                      reduced bin)
-Spare cells                     none               8 groups, 104      20 groups, 240
-                                                   cells, 0.26 %,     cells, 0.98 %,
-                                                   28.4 um            31.2 um
+Power, sign-off (mW)            105.577 / 504.089  see below          not measured
+Setup, flow (ps)                +8.8 / +0.7        +2.3               -5.7 (u_part1 DFI)
+DFI capture setup, flow (ps)    +8.8               +3.9               n/a
+Hold, flow (ps)                 +7.4 / +10.5       +3.7               +11.1
+Router violations               0 / 0              0                  0
+Partition insertion, skew (ps)  341.7, 31.1        356.0, 35.2        n/a
+Utilization, final layout       63.41 %            63.69 %            n/a
+Spare cells                     none               8 groups, 104      19 groups, 228
+                                                   cells, 0.26 %,     cells, 0.96 %,
+                                                   28.1 um            35.0 um
 ==============================  =================  =================  ===================
 
-The partition's power is sign-off's power check of this layout: 67.13 mW in
-its instances and 12.0 mW of macro estimates, against 93.69 and 12.0 mW in
-run 031. Releases 1.0 and 1.1 were rebuilt from commit cc30b58, whose
-common scripts changed, and their final DEFs are byte for byte those of
-run 031 (md5 f7b8b94b, 10b4fc9e and 12c119c3).
+The first layout's partition power was 79.13 mW in sign-off's power check
+(67.13 mW in its instances and 12.0 mW of macro estimates, against 93.69 and
+12.0 mW in run 031). Releases 1.0 and 1.1 were rebuilt from commit cc30b58,
+whose common scripts changed, and their final DEFs are byte for byte those
+of run 031 (md5 f7b8b94b, 10b4fc9e and 12c119c3). A clean CI run of commit
+215f4c9 passed in 53 minutes.
 
 5. Open
 =======
 
-The top misses setup by 2.8 ps on four DFI inputs of u_part0 and island 2's
-match by 7 ps in the reduced bin, and keeps one router violation: the first
-top layout around release 1.2's partition, whose views arrive 15 ps later
-than release 1.1's, was not balanced again in this run. signoff/pending
-lists the flow's two misses. The top's whole sign-off, its release bars,
+The top misses setup by 5.7 ps on DFI inputs of u_part1. Release 1.2's
+partition keeps 3.9 ps at its DFI captures against release 1.1's 8.8 ps,
+and the top's share of the DFI budget lacks the difference. signoff/pending
+lists the miss. The partition's final utilization is 0.28 points above
+release 1.1's in the same outline (clock gates, port buffers and spare
+cells), and the top's spare groups reach 35.0 um, not 30, to stay within 1%
+of its cells. The top's whole sign-off, its release bars,
 its project checks and the hand-off views of release 1.2 were not run.

@@ -65,6 +65,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set tap_area    [expr {$taps * $tap_area}]
 set die_width   [expr {floor(($core_width + 2 * $core_margin_x) / $die_grid_x) * $die_grid_x}]
+# A later release keeps the released outline, which its settings give.
+if {[info exists released_die_width]} {
+    set die_width $released_die_width
+}
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set core_width  [expr {floor(($die_width - 2 * $core_margin_x) / 0.054) * 0.054}]
 

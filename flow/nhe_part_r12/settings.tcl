@@ -8,6 +8,14 @@ set build_name nhe_part_r12
 source flow/nhe_part/settings.tcl
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is release 1.1's (109.728 x 142.56 um), so that pins and
+# outline stay. Sized from its own netlist, which holds the clock gates and
+# the spare cells, the partition came out one die grid step wider.
+set released_die_width 109.728
+
+# ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 # Hold is repaired on sign-off's extraction of the fill stage first.
