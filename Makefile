@@ -326,6 +326,8 @@ $(eval $(call synth_rule,nhe_top_r12,$(R12_TOP),$(TOP_SDC),$(TOP_THREADS),blackb
 $(foreach level,nhe_part nhe_top,$(foreach stage,$(PART_STAGES) views clock_report flat_timing ir_check,\
     $(eval $(level)_r12_$(stage)_INPUTS += flow/$(level)/settings.tcl \
         $(if $(shell grep -s 'source flow/$(level)/$(stage).tcl' flow/$(level)_r12/$(stage).tcl),flow/$(level)/$(stage).tcl))))
+nhe_part_r12_6_pins_INPUTS          += build/nhe_part/6_pins.odb
+nhe_top_r12_6_pins_INPUTS           += build/nhe_top/6_pins.odb
 nhe_part_r12_13_route_repair_INPUTS += flow/nhe_part/port_paths.tcl
 nhe_part_r12_eco_INPUTS             += flow/nhe_part/port_paths.tcl
 nhe_part_r12_VIEW_INPUTS            := $(nhe_part_r12_views_INPUTS)

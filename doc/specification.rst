@@ -1009,7 +1009,8 @@ listed by hand.
 ----------------
 
 The partition keeps release 1.1's die width, which its settings give, since a die sized from the new netlist
-comes out one die grid step wider. Each level carries groups of spare cells for metal-only changes, placed after the scan chains are stitched, so that
+comes out one die grid step wider, and both levels move every signal pin to its place in release 1.1's pin stage
+(flow/common/released_pins.tcl), since the pin placer orders pins by the netlist. Each level carries groups of spare cells for metal-only changes, placed after the scan chains are stitched, so that
 no spare joins a chain, and fixed. A group holds the cells below, every input tied low through its own tie cell and
 every output unloaded. The kit has no 2:1 multiplexer, so an AO22 with one of the group's inverters on its select
 serves as one.

@@ -14,8 +14,12 @@ Both levels were laid out anew from the patched RTL with the released
 floorplan, grid and pin scripts and spare cells. The first layout (commit
 cc30b58) sized the partition from its own netlist, one die grid step wider
 than release 1.1 (110.16 against 109.728 um), which sign-off's frozen table
-found (545 pins moved, outline changed). Release 1.2's settings now give the
-released die width, and the figures below are of that second layout.
+found (545 pins moved, outline changed). The second layout, with the
+released die width, still failed frozen on 548 pins: the pin placer orders
+pins by the netlist. Both levels now move every signal pin to its place in
+release 1.1's pin stage (flow/common/released_pins.tcl), and sign-off's
+frozen table passes at both levels. The figures below are of that third
+layout.
 
 2. Macro port gates in the clock tree
 =====================================
@@ -59,40 +63,49 @@ extraction and repaired the ends under the 10 ps margin there:
 4. Figures
 ==========
 
-The table gives the second layout of each level against release 1.1
+The table gives the third layout of each level against release 1.1
 (run 031). Flow figures are the final stage's, at SS for setup and FF for
 hold.
 
 ==============================  =================  =================  ===================
 Figure                          Release 1.1        Release 1.2 part   Release 1.2 top
 ==============================  =================  =================  ===================
-Power, sign-off (mW)            105.577 / 504.089  see below          not measured
-Setup, flow (ps)                +8.8 / +0.7        +2.3               -5.7 (u_part1 DFI)
-DFI capture setup, flow (ps)    +8.8               +3.9               n/a
-Hold, flow (ps)                 +7.4 / +10.5       +3.7               +11.1
+Power, sign-off (mW)            105.577 / 504.089  81.64              not measured
+Frozen (ports, pins, outline)   n/a                pass               pass
+Setup, flow (ps)                +8.8 / +0.7        -0.9 (DFI)         -3.6 (u_part3 DFI)
+Hold, flow (ps)                 +7.4 / +10.5       +2.6               +10.2
 Router violations               0 / 0              0                  0
-Partition insertion, skew (ps)  341.7, 31.1        356.0, 35.2        n/a
-Utilization, final layout       63.41 %            63.69 %            n/a
+Island match, worst (ps)        43.9               n/a                70.7 (island 1,
+                                                                      reduced bin)
+Utilization, final layout       63.41 %            64.97 %            n/a
 Spare cells                     none               8 groups, 104      19 groups, 228
-                                                   cells, 0.26 %,     cells, 0.96 %,
+                                                   cells, 0.26 %,     cells, 0.97 %,
                                                    28.1 um            35.0 um
 ==============================  =================  =================  ===================
 
-The first layout's partition power was 79.13 mW in sign-off's power check
-(67.13 mW in its instances and 12.0 mW of macro estimates, against 93.69 and
-12.0 mW in run 031). Releases 1.0 and 1.1 were rebuilt from commit cc30b58,
-whose common scripts changed, and their final DEFs are byte for byte those
-of run 031 (md5 f7b8b94b, 10b4fc9e and 12c119c3). A clean CI run of commit
-215f4c9 passed in 53 minutes.
+The partition's power is sign-off's power check of the third layout: its
+instances plus 12.0 mW of macro estimates, against 93.69 and 12.0 mW in
+run 031 (-22.7 %). In that run's whole sign-off of the partition, every
+check that had ended by this record passed: lock, size, structure,
+placement, frozen, design, equivalence, LVS, crossings, parasitics,
+electrical, corners, slack (setup and hold positive in every mode at both
+corners), grid, coverage, RTL, routing, macros, power, bench and IR drop.
+The first layout's partition read 79.13 mW. Releases 1.0 and 1.1 were
+rebuilt from commit cc30b58, whose common scripts changed, and their final
+DEFs are byte for byte those of run 031 (md5 f7b8b94b, 10b4fc9e and
+12c119c3). A clean CI run of commit 215f4c9 passed in 53 minutes.
 
 5. Open
 =======
 
-The top misses setup by 5.7 ps on DFI inputs of u_part1. Release 1.2's
-partition keeps 3.9 ps at its DFI captures against release 1.1's 8.8 ps,
-and the top's share of the DFI budget lacks the difference. signoff/pending
-lists the miss. The partition's final utilization is 0.28 points above
-release 1.1's in the same outline (clock gates, port buffers and spare
-cells), and the top's spare groups reach 35.0 um, not 30, to stay within 1%
-of its cells. The top's whole sign-off, its release bars,
-its project checks and the hand-off views of release 1.2 were not run.
+Both levels miss setup at the DFI inputs in the flow: the partition by
+0.9 ps at two captures, the top by 3.6 ps on two inputs of u_part3. With
+release 1.1's pins the partition's DFI captures keep less than release
+1.1's 8.8 ps, and the top's share of the DFI budget lacks the difference.
+The partition's final utilization is 64.97 % in release 1.1's outline,
+over the 63 % +- 1 target and release 1.1's 63.41 %, and island 1 matches
+its partition to 70.7 ps in the reduced bin. signoff/pending lists each.
+The top's spare groups reach 35.0 um, not 30, to stay within 1% of its
+cells. The top's whole sign-off and power, the release bars, the project's
+checks on release 1.2 beyond those named here and its hand-off views were
+not run.

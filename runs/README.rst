@@ -65,8 +65,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 031  nhe_part  both releases, sign-off         +9.5       0            +6.5        none             0      n/a
 031  nhe_top   release 1.0 top, sign-off       +1.1       0            +8.1        none             0      n/a
 031  nhe_top   release 1.1 ECO top, sign-off   +1.1       0            +8.1        none             0      n/a
-033  nhe_part  release 1.2, flow to GDS        +0.9       0            +1.0        none             0      n/a
-033  nhe_top   release 1.2, flow to GDS        -2.8       -18.2        +10.0       none             1      n/a
+033  nhe_part  release 1.2, flow to GDS        -0.9       -1.0         +2.6        none             0      n/a
+033  nhe_top   release 1.2, flow to GDS        -3.6       -47.6        +10.2       none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -147,6 +147,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
   signoff of both releases from a clean checkout.
 - ``032_power_breakdown.rst``: release 1.1's power by class, unit, cell
   class and register group, and what each power fix of release 1.2 aims at.
-- ``033_release_1_2.rst``: release 1.2's first layout of both levels, the
-  macro port gates in the clock tree, hold on sign-off's extraction, and
-  the partition's power.
+- ``033_release_1_2.rst``: release 1.2's layouts of both levels, the macro
+  port gates in the clock tree, hold on sign-off's extraction, the released
+  outline and pins, and the partition's power.

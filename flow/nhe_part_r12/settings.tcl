@@ -20,3 +20,9 @@ set released_die_width 109.728
 # ------------------------------------------------------------------------------
 # Hold is repaired on sign-off's extraction of the fill stage first.
 set signoff_hold_spef $build_dir/16_fill.spef
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Release 1.1's pins, which are release 1.0's, from its pin stage.
+set released_pins_def build/nhe_part/6_pins.def
