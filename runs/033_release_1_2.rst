@@ -83,13 +83,17 @@ Spare cells                     none               8 groups, 104      19 groups,
                                                    28.1 um            35.0 um
 ==============================  =================  =================  ===================
 
-The partition's power is sign-off's power check of the third layout: its
-instances plus 12.0 mW of macro estimates, against 93.69 and 12.0 mW in
-run 031 (-22.7 %). In that run's whole sign-off of the partition, every
-check that had ended by this record passed: lock, size, structure,
-placement, frozen, design, equivalence, LVS, crossings, parasitics,
-electrical, corners, slack (setup and hold positive in every mode at both
-corners), grid, coverage, RTL, routing, macros, power, bench and IR drop.
+The partition's whole sign-off of the third layout ended SIGNOFF PASS with
+29 checks (frozen, slack, gate-level runs, mutants, DRC, LVS and IR drop
+among them), and its figures are recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=7454.1 ... power_mw=81.637 period_ns=0.66667 setup_slack_ns=0.000199 hold_slack_ns=0.005152 ...
+   SIGNOFF PASS nhe_part_r12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Power falls from 105.577 to 81.637 mW (-22.7 %). Sign-off reads setup at
++0.2 ps and hold at +5.2 ps, where the flow reads setup at -0.9 ps.
 The first layout's partition read 79.13 mW. Releases 1.0 and 1.1 were
 rebuilt from commit cc30b58, whose common scripts changed, and their final
 DEFs are byte for byte those of run 031 (md5 f7b8b94b, 10b4fc9e and
@@ -99,13 +103,14 @@ DEFs are byte for byte those of run 031 (md5 f7b8b94b, 10b4fc9e and
 =======
 
 Both levels miss setup at the DFI inputs in the flow: the partition by
-0.9 ps at two captures, the top by 3.6 ps on two inputs of u_part3. With
+0.9 ps at two captures (sign-off reads +0.2 ps), the top by 3.6 ps on two
+inputs of u_part3. With
 release 1.1's pins the partition's DFI captures keep less than release
 1.1's 8.8 ps, and the top's share of the DFI budget lacks the difference.
 The partition's final utilization is 64.97 % in release 1.1's outline,
 over the 63 % +- 1 target and release 1.1's 63.41 %, and island 1 matches
 its partition to 70.7 ps in the reduced bin. signoff/pending lists each.
 The top's spare groups reach 35.0 um, not 30, to stay within 1% of its
-cells. The top's whole sign-off and power, the release bars, the project's
+cells. The top's whole sign-off, the partition's release bars, the project's
 checks on release 1.2 beyond those named here and its hand-off views were
 not run.

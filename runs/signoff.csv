@@ -14,6 +14,21 @@ nhe_part,setup_slack_ns,0.009548
 nhe_part,synth_cells,38412
 nhe_part,timed_endpoints,51818
 nhe_part,wire_length_um,241395
+nhe_part_r12,bench_key_lanes,4
+nhe_part_r12,bench_keys_per_pc_cycle,4
+nhe_part_r12,cell_area_um2,7454.08
+nhe_part_r12,core_area_um2,12145.5
+nhe_part_r12,die_area_um2,15642.8
+nhe_part_r12,excepted_endpoints,550
+nhe_part_r12,exceptions,48
+nhe_part_r12,hold_slack_ns,0.005152
+nhe_part_r12,max_delays_ns,6.5
+nhe_part_r12,period_ns,0.666667
+nhe_part_r12,power_mw,81.6373
+nhe_part_r12,setup_slack_ns,0.000199
+nhe_part_r12,synth_cells,38435
+nhe_part_r12,timed_endpoints,51887
+nhe_part_r12,wire_length_um,249821
 nhe_top,bench_key_lanes,4
 nhe_top,bench_keys_per_pc_cycle,4
 nhe_top,cell_area_um2,4603.42
