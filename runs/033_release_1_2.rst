@@ -70,7 +70,7 @@ hold.
 ==============================  =================  =================  ===================
 Figure                          Release 1.1        Release 1.2 part   Release 1.2 top
 ==============================  =================  =================  ===================
-Power, sign-off (mW)            105.577 / 504.089  81.64              not measured
+Power, sign-off (mW)            105.577 / 504.089  81.64              353.34
 Frozen (ports, pins, outline)   n/a                pass               pass
 Setup, flow (ps)                +8.8 / +0.7        -0.9 (DFI)         -3.6 (u_part3 DFI)
 Hold, flow (ps)                 +7.4 / +10.5       +2.6               +10.2
@@ -92,7 +92,10 @@ among them), and its figures are recorded in runs/signoff.csv:
    figures: ... cell_area_um2=7454.1 ... power_mw=81.637 period_ns=0.66667 setup_slack_ns=0.000199 hold_slack_ns=0.005152 ...
    SIGNOFF PASS nhe_part_r12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Power falls from 105.577 to 81.637 mW (-22.7 %). Sign-off reads setup at
+Power falls from 105.577 to 81.637 mW (-22.7 %). Sign-off's power check run
+alone on the top (each partition counted at 81.64 mW, its own run's figure)
+gives 353.34 mW against 504.089 mW (-29.9 %, goal 453.6 mW); the FIFO
+macros' clock energy is most of the top's own share of the fall. Sign-off reads setup at
 +0.2 ps and hold at +5.2 ps, where the flow reads setup at -0.9 ps.
 The first layout's partition read 79.13 mW. Releases 1.0 and 1.1 were
 rebuilt from commit cc30b58, whose common scripts changed, and their final
@@ -111,6 +114,7 @@ The partition's final utilization is 64.97 % in release 1.1's outline,
 over the 63 % +- 1 target and release 1.1's 63.41 %, and island 1 matches
 its partition to 70.7 ps in the reduced bin. signoff/pending lists each.
 The top's spare groups reach 35.0 um, not 30, to stay within 1% of its
-cells. The top's whole sign-off, the partition's release bars, the project's
+cells. The top's whole sign-off (its power check alone was run), the partition's
+release bars, the project's
 checks on release 1.2 beyond those named here and its hand-off views were
 not run.
