@@ -95,7 +95,8 @@ among them), and its figures are recorded in runs/signoff.csv:
 Power falls from 105.577 to 81.637 mW (-22.7 %). Sign-off's power check run
 alone on the top (each partition counted at 81.64 mW, its own run's figure)
 gives 353.34 mW against 504.089 mW (-29.9 %, goal 453.6 mW); the FIFO
-macros' clock energy is most of the top's own share of the fall. Sign-off reads setup at
+macros fall from 54.38 to 3.87 mW in its instance table, most of the top's
+own share of the fall. Sign-off reads setup at
 +0.2 ps and hold at +5.2 ps, where the flow reads setup at -0.9 ps.
 The first layout's partition read 79.13 mW. Releases 1.0 and 1.1 were
 rebuilt from commit cc30b58, whose common scripts changed, and their final
