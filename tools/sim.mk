@@ -16,7 +16,7 @@ SCAN_SIMULATOR := tools/scan_sim.sh
 # ------------------------------------------------------------------------------
 XCHECK_DIR     ?= build/xcheck
 XCHECK_THREADS := 4
-XCHECK_SOURCES := tools/xcheck.sh checks/xcheck/nhe_xcheck_tb.sv checks/scan_shift/cell_models.sh
+XCHECK_SOURCES := tools/xcheck.sh checks/xcheck/nhe_xcheck_tb.sv checks/scan_shift/cell_models.sh checks/cells/ICGx1_ASAP7_75t_SL.sv
 
 $(XCHECK_DIR)/rtl/xcheck.rpt: $(XCHECK_SOURCES) $(wildcard rtl/*.sv) $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv)
 	@mkdir -p $(@D)

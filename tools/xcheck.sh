@@ -49,6 +49,7 @@ fi
     netlist)
       echo "$build/cells.v"
       echo "tb/cells/ICGx1_ASAP7_75t_R.sv"
+      echo "checks/cells/ICGx1_ASAP7_75t_SL.sv"
       echo "macros/fakeregfile_128x64.sv"
       echo "macros/fakeregfile_64x64.sv"
       echo "$part_netlist"
