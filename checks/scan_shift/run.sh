@@ -63,7 +63,7 @@ rm -f "$build/flat.json"
 # ----------------------------------------------------------------------------
 # Build and shift
 # ----------------------------------------------------------------------------
-printf '%s\n' "$build/cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv macros/fakeregfile_128x64.sv \
+printf '%s\n' "$build/cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv checks/cells/ICGx1_ASAP7_75t_SL.sv macros/fakeregfile_128x64.sv \
   macros/fakeregfile_64x64.sv "${netlists[@]}" checks/scan_shift/scan_shift_tb.sv > "$build/files.f"
 
 # SCAN_SIMULATOR names a script that runs another simulator on the same file

@@ -8,7 +8,7 @@ SCAN_DIR       ?= build/scan_shift
 SCAN_THREADS   := 4
 SCAN_SIMULATOR ?=
 SCAN_SOURCES   := checks/scan_shift/run.sh checks/scan_shift/cell_models.sh checks/scan_shift/trace_chains.py \
-                  checks/scan_shift/scan_shift_tb.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+                  checks/scan_shift/scan_shift_tb.sv tb/cells/ICGx1_ASAP7_75t_R.sv checks/cells/ICGx1_ASAP7_75t_SL.sv \
                   macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv $(SCAN_SIMULATOR)
 
 # ------------------------------------------------------------------------------

@@ -12,7 +12,7 @@ import sys
 # Cell classes
 # ------------------------------------------------------------------------------
 SCAN_FLOP = re.compile(r"SDFHx\d+_ASAP7_75t_")
-BUFFER = re.compile(r"(BUFx\d+f?|HB\dx\d+)_ASAP7_75t_")
+BUFFER = re.compile(r"(BUFx\d+f?|HB\dxp\d+)_ASAP7_75t_")
 INVERTER = re.compile(r"(INVx\d+|CKINVDCx\d+)_ASAP7_75t_")
 
 
