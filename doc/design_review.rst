@@ -327,13 +327,13 @@ findings are below.
    * - P1
      - The spill queue's gate with its input_valid or offer_valid term removed: the first offer into an empty queue sticks or is lost (thousands of mismatches in a unit bench), and a_gate_holds, which leaves out the offer pipeline, never fires. Removing the stage_valid term does fire it.
      - minor
-     - Not fixed in release 1.2. Proposed: widen a_gate_holds to the offer pipeline, or compare a copy of the queue with its test enable held high on every output.
-     - None in release 1.2's bench, which is release 1.1's and cannot change. Listed as open.
+     - a_gate_holds also requires each offer pipeline register (input_valid, stage_valid, opened, lost_event) to hold its next value while the gate is off.
+     - The spill queue's unit bench with assertions on: the patched queue passes, and copies with the offer_valid or the input_valid term removed fail on a_gate_holds (run 034). Release 1.2's top-level bench, which is release 1.1's, runs the same assertion.
    * - P2
      - The write-back words' gate enabled by wb_accept in place of wb_enable: the spare word is never loaded and one word is issued twice, which the bench catches in all 12 runs ("result bin written twice"), while a_wb_gate, which restates the clear of wb_held and wb_spare, stays silent.
      - minor
-     - Not fixed in release 1.2. Proposed: two assertions written against the gate's own enable.
-     - The bench catches this case; the assertion covers nothing beyond it. Listed as open.
+     - The gate's enable is a signal of its own (wb_gate_enable), and two assertions require it high whenever a word is taken from the stream (a_wb_take_clocked) or moved from the spare register (a_wb_spare_clocked).
+     - The command port's unit bench with assertions on: the patched port passes, and a copy whose gate is enabled by wb_accept fails on a_wb_spare_clocked (run 034). The top-level bench catches the case as before.
    * - P3
      - Each SRAM port gate is the only driver of its macro clock pin. The clock tree step found no register leaf for the pins and left them on the gates' own nets, clocked about 200 ps after their registers; hold at the tree was -164 ps against -48 ps in the released partition.
      - serious (layout)

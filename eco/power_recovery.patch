@@ -117,7 +117,7 @@ index 72132c8..e7c71c7 100644
  
    // --------------------------------------------------------------------------
 diff --git a/rtl/nhe_cmd_port.sv b/rtl/nhe_cmd_port.sv
-index 3cbe190..a7cae56 100644
+index 3cbe190..da1d251 100644
 --- a/rtl/nhe_cmd_port.sv
 +++ b/rtl/nhe_cmd_port.sv
 @@ -8,6 +8,7 @@ module nhe_cmd_port
@@ -128,26 +128,29 @@ index 3cbe190..a7cae56 100644
    input  logic                                     zero_start,
    output logic                                     zero_done,
    input  logic [SLICES-1:0]                        spill_valid,
-@@ -71,6 +72,9 @@ module nhe_cmd_port
+@@ -71,6 +72,10 @@ module nhe_cmd_port
    logic [CMD_ADDR_WIDTH-1:0]   new_addr;
    logic [CMD_DATA_WIDTH-1:0]   new_data;
  
 +  logic                        wb_clock;
++  logic                        wb_gate_enable;
 +  logic                        slot_clock;
 +
    // --------------------------------------------------------------------------
    // Write-back input register
    // --------------------------------------------------------------------------
-@@ -93,13 +97,22 @@ module nhe_cmd_port
+@@ -93,13 +98,24 @@ module nhe_cmd_port
      end
    end
  
 -  always_ff @(posedge clk) begin
 +  // The word registers run only while write-back is enabled. Outside it
 +  // both are empty and cleared, so the words they would take are never used.
++  assign wb_gate_enable = wb_enable;
++
 +  nhe_clock_gate u_wb_gate (
 +    .clk_in      (clk),
-+    .enable      (wb_enable),
++    .enable      (wb_gate_enable),
 +    .test_enable (scan_en),
 +    .clk_out     (wb_clock)
 +  );
@@ -163,7 +166,7 @@ index 3cbe190..a7cae56 100644
      if (!wb_spare) begin
        wb_spare_word <= wb_data;
      end
-@@ -227,7 +240,14 @@ module nhe_cmd_port
+@@ -227,7 +243,14 @@ module nhe_cmd_port
      end
    end
  
@@ -179,7 +182,7 @@ index 3cbe190..a7cae56 100644
      for (int slot = 0; slot < SLOTS; slot++) begin
        if (take && (write_slot == 1'(slot))) begin
          slot_write[slot] <= new_write;
-@@ -247,4 +267,15 @@ module nhe_cmd_port
+@@ -247,4 +270,25 @@ module nhe_cmd_port
    assign cmd_data  = slot_data[front];
    assign idle      = !out_valid && !zero_active && !wb_held;
  
@@ -192,6 +195,16 @@ index 3cbe190..a7cae56 100644
 +  a_wb_gate: assert property (@(posedge clk) disable iff (!rst_n)
 +    !wb_enable |=> !wb_held && !wb_spare)
 +    else $error("nhe_cmd_port: write-back word held with its clock stopped");
++
++  // A word taken from the stream, or moved from the spare register into the
++  // held one, needs the word registers' clock in that cycle.
++  a_wb_take_clocked: assert property (@(posedge clk) disable iff (!rst_n)
++    wb_accept |-> wb_gate_enable)
++    else $error("nhe_cmd_port: write-back word taken with its clock stopped");
++
++  a_wb_spare_clocked: assert property (@(posedge clk) disable iff (!rst_n)
++    (wb_spare && (!wb_held || wb_take)) |-> wb_gate_enable)
++    else $error("nhe_cmd_port: spare write-back word moved with its clock stopped");
 +`endif
 +
  endmodule
@@ -329,7 +342,7 @@ index 5cd1767..80ab962 100644
      .offer_valid  (spill_valid),
      .offer_bin    (spill_bin),
 diff --git a/rtl/nhe_spill_queue.sv b/rtl/nhe_spill_queue.sv
-index efff74e..938ee2a 100644
+index efff74e..8453b19 100644
 --- a/rtl/nhe_spill_queue.sv
 +++ b/rtl/nhe_spill_queue.sv
 @@ -8,6 +8,7 @@ module nhe_spill_queue
@@ -434,19 +447,21 @@ index efff74e..938ee2a 100644
      if (!rst_n) begin
        head_select <= SPILL_DEPTH'(1);
        tail_select <= SPILL_DEPTH'(1);
-@@ -412,6 +439,19 @@ module nhe_spill_queue
+@@ -412,6 +439,21 @@ module nhe_spill_queue
    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush || !reset_seen)
      ({1'b0, occupied} - {5'b0, pop_taken} + {3'b0, open_total}) <= 6'(SPILL_DEPTH))
      else $error("nhe_spill_queue: more entries than slots");
 +
 +  // With its clock gated off the queue must have nothing to change: no hit,
-+  // opening, pop, write or loss to come, and its compare and open registers
-+  // at zero.
++  // opening, pop, write or loss to come, its compare and open registers at
++  // zero, and each offer pipeline register already holding its next value.
 +  logic queue_holds;
 +
 +  assign queue_holds = (hit == '0) && (opens == '0) && !pop_taken && (write_new == '0) && !saturating
 +                    && (occupied == '0) && (stage_hit == '0) && (stage_prior == '0)
-+                    && (opened_slot == '0) && (opened_head == '0);
++                    && (opened_slot == '0) && (opened_head == '0)
++                    && (input_valid == offer_valid) && (stage_valid == input_valid)
++                    && (opened == opens) && !lost_event;
 +
 +  a_gate_holds: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
 +    !gate_enable |-> queue_holds)
