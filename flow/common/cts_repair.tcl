@@ -17,7 +17,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 if {[info exists port_band_group]} {
     source flow/common/band_members.tcl
 }

@@ -18,7 +18,13 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 if {![info exists route_hold_repair] || $route_hold_repair} {
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
     repair_timing -hold -hold_margin $hold_margin
+    if {[info exists hold_cells]} {
+        set_dont_use $hold_cells
+    }
 }
 
 # Level's own port paths

@@ -34,6 +34,18 @@ if {[llength $flops] < $chain_count} {
 set flops [lsort -real -index 1 $flops]
 set band 2.7
 
+# The cell that drives a flop's clock pin before the tree is built: a clock
+# gate, or the root for free-running flops.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[$pin getInst] getName]
+        }
+    }
+    return [$net getName]
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * [llength $flops] / $chain_count}]
@@ -51,6 +63,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered {}
     foreach entry $keyed {
         lappend ordered [lindex $entry 0]
+    }
+
+    # A level that sets scan_clock_groups walks, in each run of that many
+    # bands, the flops of each clock gate in turn. A shift between flops
+    # behind different gates meets their skew, which costs hold buffers, and
+    # the runs keep the hops between gates short.
+    if {[info exists scan_clock_groups] && $scan_clock_groups > 0} {
+        set runs [dict create]
+        foreach entry $keyed {
+            lassign $entry inst row
+            dict lappend runs [expr {$row / $scan_clock_groups}] [list [clock_group $inst] $inst]
+        }
+        set ordered {}
+        dict for {run members} $runs {
+            set groups [dict create]
+            foreach member $members {
+                dict lappend groups {*}$member
+            }
+            dict for {group insts} $groups {
+                lappend ordered {*}$insts
+            }
+        }
     }
 
     # A chain must not end on a flop that the settings name, such as the

@@ -47,4 +47,23 @@ if {$swapped == 0} {
     error "scan: no flop was swapped"
 }
 
+# ------------------------------------------------------------------------------
+# Clock gate flavour
+# ------------------------------------------------------------------------------
+# A level that sets clock_gate_flavour gives the RTL's clock gates the clock
+# tree's flavour. A slow gate's delay grows more from FF to SS than the tree's
+# buffers do, so the registers behind it pull the mean clock arrival, from
+# which the port budgets count, apart between the corners.
+if {[info exists clock_gate_flavour]} {
+    set regated 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> size vt] && $vt ne $clock_gate_flavour} {
+            $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+            incr regated
+        }
+    }
+    puts "scan: $regated clock gates given flavour $clock_gate_flavour"
+}
+
 write_db $build_dir/2_scan_swap.odb

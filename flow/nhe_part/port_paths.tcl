@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Sourced by the route repair and the ECO. Each DFI input reaches its capture
-# register through buffers alone, and the port budget leaves these paths a
-# window of only a few buffer delays between hold at FF and setup at SS.
+# register through buffers and delay cells alone, and the port budget leaves
+# these paths a window of only a few buffer delays between hold at FF and
+# setup at SS.
 
 set block [ord::get_db_block]
 
@@ -26,7 +27,7 @@ proc port_path_chains {} {
                 error "port paths: net [$net getName] has [llength $sinks] loads, a buffer chain has one"
             }
             set inst [[lindex $sinks 0] getInst]
-            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 set end [get_pins [$inst getName]/[[[lindex $sinks 0] getMTerm] getName]]
                 break
             }

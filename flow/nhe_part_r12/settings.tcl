@@ -26,3 +26,31 @@ set signoff_hold_spef $build_dir/16_fill.spef
 # ------------------------------------------------------------------------------
 # Release 1.1's pins, which are release 1.0's, from its pin stage.
 set released_pins_def build/nhe_part/6_pins.def
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# The clock gates take the tree's SLVT flavour. With the RTL's RVT gates the
+# gated registers, more than a quarter of all, drew the mean clock arrival
+# 120 ps apart between SS and FF against 115 ps at the DFI capture
+# registers, which narrowed the DFI window between hold and setup.
+set clock_gate_flavour SL
+
+# ------------------------------------------------------------------------------
+# Scan and hold
+# ------------------------------------------------------------------------------
+# Chains walk each clock gate's registers in turn within runs of four
+# placement bands (10.8 um). Hold may take the kit's
+# delay buffers, which give more delay for their area than BUFx2 and BUFx4,
+# the cells that hold repair chose for some 3,600 of 4,600 hold buffers.
+set scan_clock_groups 4
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# DFI capture paths
+# ------------------------------------------------------------------------------
+# The chains are evened out with 10 ps of setup in hand against 6 of hold.
+# At the top the DFI inputs meet a port buffer and its wire ahead of the
+# partition pin, which add to hold and take from setup, and the island
+# clocks stand some 14 ps behind the partitions.
+set port_path_setup_margin 10
