@@ -541,8 +541,9 @@ def check_top_floorplan(placed, settings, sizes, classes):
     elif intruders > 5:
         fail(f"{intruders} cells in all lie in keep-outs")
 
-    # Port band: taps, fill and the buffers of south ports only, repeaters
-    # that carry a south port's net further counted with them.
+    # Port band: taps, fill and the buffers of south ports only, repeaters,
+    # delay cells and inverters that carry a south port's net further
+    # counted with them.
     south_pins = {n for n, p in placed["pins"].items() if p["xy"] and abs(p["xy"][1] - die_y0) < 0.1}
     inst_nets = {}
     for net, pins in placed["nets"].items():
@@ -558,7 +559,7 @@ def check_top_floorplan(placed, settings, sizes, classes):
             if inst == "PIN" or inst in port_cells:
                 continue
             port_cells.add(inst)
-            if re.match(r"BUF", placed["components"].get(inst, ("",))[0]):
+            if re.match(r"(BUF|HB\d|INV|CKINVDC)", placed["components"].get(inst, ("",))[0]):
                 for further in inst_nets.get(inst, []):
                     if further not in seen_nets:
                         seen_nets.add(further)
@@ -664,7 +665,7 @@ def check_scan(placed, settings, directions):
             master = components[inst][0]
             # Repair may put inverter pairs on a chain, which flip no
             # connection, so inverters are passed like buffers.
-            if re.match(r"(BUF|HB\d|INV)", master) and pin == "A":
+            if re.match(r"(BUF|HB\d|INV|CKINVDC)", master) and pin == "A":
                 loads.extend(forward(pin_net.get((inst, "Y"), "")))
             else:
                 loads.append((inst, pin))
