@@ -29,6 +29,9 @@ puts [format "eco: before wns %.1f ps, hold %.1f ps" $before_setup $before_hold]
 # Fillers go first, so that hold buffers and resized cells find room, and
 # come back once the changed nets are routed.
 remove_fillers
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 
 # Where the level names sign-off's extraction of the fill stage, hold is
 # first repaired on it. The router's own extraction reads some hold paths
@@ -46,6 +49,9 @@ if {[info exists signoff_hold_spef]} {
 
 layout_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules \
     $min_route_layer $max_route_layer
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 
 # The level's port paths were kept out of the repair and are evened out on
 # the extracted wires, by swaps that keep every footprint.
@@ -54,6 +60,42 @@ if {[info exists port_path_script]} {
     set port_path_routed 1
     source $port_path_script
 }
+
+# Where the incremental routes leave router markers, the nets whose wiring
+# spans each marker's area, widened by a micron, are routed again from
+# scratch, once, so that the router can take other tracks there.
+set violations [route_violations $report_dir/eco_route_drc.rpt]
+if {$violations > 0} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set file  [open $report_dir/eco_route_drc.rpt r]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
+    close $file
+    set nets {}
+    foreach {match x0 y0 x1 y1} $boxes {
+        set area [odb::Rect]
+        $area init [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+            [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            if {[[[$net getWire] getBBox] intersects $area]} {
+                lappend nets $net
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    layout_follow_edits
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set result [layout_follow_edits -detailed \
+        -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer] \
+        -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules]]
+    puts "eco: [llength $nets] nets around $violations router markers routed again: $result"
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -51,6 +51,42 @@ proc island_mean_arrival {clock_name} {
     return [expr {$sum / $count}]
 }
 
+# One delay buffer is a step of some 15 ps, so the loop below can leave an
+# island up to a step from its aim. A level that names island_trim_cells
+# gives the last delay buffer the cell of that list that brings the island
+# nearest its aim, and a level that names island_repeater_trim_cells first
+# tries the last repeater of the island's channel clock feed on those cells
+# where the island falls short of the window.
+proc feed_driver {padded loads n part_pin} {
+    if {$padded eq "island"} {
+        set net [get_nets -of_objects [lindex $loads 0]]
+    } else {
+        set net [get_nets -of_objects [get_pins u_part$n/$part_pin]]
+    }
+    return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+
+proc island_trim {trim_cell cells n island_clock part_pin part_mean} {
+    set best     [get_property $trim_cell ref_name]
+    set best_gap 1e9
+    unset_dont_touch $trim_cell
+    foreach cell [concat [list $best] $cells] {
+        replace_cell $trim_cell [lindex [get_lib_cells */$cell] 0]
+        estimate_parasitics -placement
+        set mean [island_mean_arrival [format $island_clock $n]]
+        set aim  [expr {[get_property [get_pins u_part$n/$part_pin] arrival_max_rise] + $part_mean \
+                        + $::island_balance_lead}]
+        if {abs($mean - $aim) < $best_gap} {
+            set best     $cell
+            set best_gap [expr {abs($mean - $aim)}]
+        }
+    }
+    replace_cell $trim_cell [lindex [get_lib_cells */$best] 0]
+    set_dont_touch $trim_cell
+    estimate_parasitics -placement
+    return $best
+}
+
 # Mode, partition clock pin, island clock name, switch side that the mode
 # runs on, the side held off
 set balance_modes {
@@ -102,6 +138,17 @@ foreach {mode part_pin island_clock side off_side} $balance_modes {
         if {$island_mean > $high} {
             set padded partition
         }
+        set repeater ""
+        if {$island_mean < $low && $part_pin eq "ck_ch" && [info exists island_repeater_trim_cells]} {
+            set trim_cell [feed_driver island $loads $n $part_pin]
+            set repeater  [list $trim_cell [get_property $trim_cell ref_name]]
+            puts [format "island balance: u_island%d %s %s trimmed to %s" $n $mode [get_full_name $trim_cell] \
+                [island_trim $trim_cell $island_repeater_trim_cells $n $island_clock $part_pin $part_mean]]
+            set island_mean [island_mean_arrival [format $island_clock $n]]
+            set target [expr {[get_property [get_pins u_part$n/$part_pin] arrival_max_rise] + $part_mean}]
+            set low    [expr {$target + $island_balance_lead - $island_balance_window}]
+            set high   [expr {$target + $island_balance_lead + $island_balance_window}]
+        }
         while {($padded eq "island" && $island_mean < $low) || ($padded eq "partition" && $island_mean > $high)} {
             if {$added >= $island_balance_steps} {
                 error [format "island balance: %d buffers leave u_island%d at %.1f ps against %.1f in %s" \
@@ -128,6 +175,22 @@ foreach {mode part_pin island_clock side off_side} $balance_modes {
             set target [expr {[get_property [get_pins u_part$n/$part_pin] arrival_max_rise] + $part_mean}]
             set low    [expr {$target + $island_balance_lead - $island_balance_window}]
             set high   [expr {$target + $island_balance_lead + $island_balance_window}]
+        }
+
+        # A repeater trimmed ahead of delay buffers that the loop still added
+        # is tried again beside them, its own cell included.
+        if {$added > 0 && [info exists island_trim_cells]} {
+            set trim_cell [feed_driver $padded $loads $n $part_pin]
+            puts [format "island balance: u_island%d %s %s trimmed to %s" $n $mode [get_full_name $trim_cell] \
+                [island_trim $trim_cell $island_trim_cells $n $island_clock $part_pin $part_mean]]
+            if {$repeater ne ""} {
+                lassign $repeater trim_cell first_cell
+                puts [format "island balance: u_island%d %s %s trimmed to %s" $n $mode [get_full_name $trim_cell] \
+                    [island_trim $trim_cell [concat [list $first_cell] $island_repeater_trim_cells] \
+                        $n $island_clock $part_pin $part_mean]]
+            }
+            set island_mean [island_mean_arrival [format $island_clock $n]]
+            set target [expr {[get_property [get_pins u_part$n/$part_pin] arrival_max_rise] + $part_mean}]
         }
         unset_case_analysis $off_pin
         puts [format "island balance: u_island%d %s %d buffers at the %s, mean %.1f ps to %.1f against partition %.1f ps" \
