@@ -89,6 +89,11 @@ set file [open $report_file r]
 set report [split [read $file] "\n"]
 close $file
 
+# A spare flop's clock pin is tied low until a metal change uses it, so it
+# is no unclocked register of the design; each is counted and named.
+set unclocked_heading "unclocked register/latch pins"
+set spared 0
+
 set heading ""
 set bounded 0
 foreach line $report {
@@ -108,6 +113,8 @@ foreach line $report {
             } else {
                 incr bounded
             }
+        } elseif {$heading eq $unclocked_heading && [string match {spare_*} $name]} {
+            incr spared
         } else {
             fault $heading $name
         }
@@ -120,8 +127,13 @@ foreach line $report {
     } else {
         regsub {^Warning: There (are|is) \d+ } [string trim $line] {} heading
         set heading [string trimright $heading .]
-        fault $heading
+        if {$heading ne $unclocked_heading} {
+            fault $heading
+        }
     }
+}
+if {$spared > 0} {
+    puts "sdc: $level $mode $spared spare flops with tied clock pins"
 }
 
 # ------------------------------------------------------------------------------
