@@ -49,7 +49,7 @@ include tools/handoff.mk
 include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
-        check-floorplan picture-part picture-top cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
+        check-floorplan picture-part picture-top picture-top-r12 cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
         signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 handoff ci ci-bench ci-bench-eco ci-flow clean
 
 all: place-part
@@ -156,6 +156,14 @@ picture-top: build/nhe_top/final/nhe_top.gds flow/nhe_top/picture_routed.tcl
 	@mkdir -p doc/images
 	magick build/nhe_top/nhe_top_routed.png -colors 32 -define png:compression-level=9 doc/images/nhe_top_routed.png
 	@ls -l doc/images/nhe_top_routed.png
+
+picture-top-r12: build/nhe_top_r12/final/nhe_top.gds flow/nhe_top_r12/picture_routed.tcl flow/nhe_top/picture_routed.tcl
+	@mkdir -p build/nhe_top_r12/logs
+	$(PICTURE) -log build/nhe_top_r12/logs/picture_routed.log flow/nhe_top_r12/picture_routed.tcl \
+	    > build/nhe_top_r12/logs/picture_routed.out 2>&1 || { tail -20 build/nhe_top_r12/logs/picture_routed.out; exit 1; }
+	@mkdir -p doc/images
+	magick build/nhe_top_r12/nhe_top_routed.png -colors 32 -define png:compression-level=9 doc/images/nhe_top_r12_routed.png
+	@ls -l doc/images/nhe_top_r12_routed.png
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -480,4 +480,8 @@ Views                     ``make handoff`` builds release 1.2's views into build
                           build/handoff/nhe_top_r12/, each file holding the cells nhe_part and nhe_top
 ========================  ============================================================================================
 
-The status of release 1.2 and its figures are in the README and in the release record (runs/033_release_1_2.rst).
+Release 1.2's partition draws 78.32 mW and the block 339.56 mW on the workload, against 105.577 mW and 504.089 mW for
+release 1.1 (sign-off's power check, typical corner, with the SRAM estimates of section 8). Its clock gates are SLVT
+cells, and its hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which a netlist simulation must model. The
+status of release 1.2 and its figures are in the README and in the release records (runs/033_release_1_2.rst and
+runs/034_release_1_2_closure.rst).

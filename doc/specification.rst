@@ -977,9 +977,11 @@ nhe_async_fifo    output buffer words                  a word arriving from the 
 nhe_stream_pipe   sink buffer                          a word arriving
 ================  ==================================  =========================================================
 
-Two assertions guard the gates whose enable is not a register's own load condition: nhe_spill_queue checks that the
-queue has no hit, opening, pop, write or loss to come and its compare and open registers at zero whenever its gate is
-off (a_gate_holds), and nhe_cmd_port that no write-back word is held once wb_enable is low (a_wb_gate).
+Assertions guard the gates whose enable is not a register's own load condition. nhe_spill_queue checks that whenever
+its gate is off the queue has no hit, opening, pop, write or loss to come, its compare and open registers are at zero,
+and each offer pipeline register already holds its next value (a_gate_holds). nhe_cmd_port checks that no write-back
+word is held once wb_enable is low (a_wb_gate), and that the gate's own enable is high in every cycle in which a word
+is taken from the stream or moved from the spare register (a_wb_take_clocked, a_wb_spare_clocked).
 
 The key lanes, the partition's job registers, the islands' stream registers and the top's control registers keep
 free clocks. The lanes take a value in 86% of the workload's cycles, the job registers draw 0.19 mW, and the islands'
@@ -1030,5 +1032,33 @@ Tie        TIELOx1_ASAP7_75t_R,        1 each
 
 Groups stand on a grid over each level's own rows (less macros and partitions), so that every point of those rows
 has a group within 30 um (Euclidean) where the groups stay within 1% of the level's cells. At the top the flop is left
-out and the reach widened in steps of 0.5 um until the groups fit that share (36 um in run 033). The top's port band holds groups beside its
+out and the reach widened in steps of 0.5 um until the groups fit that share (32.5 um in run 034). The top's port band holds groups beside its
 port buffers. The places are in each level's build report (reports/spare_cells.rpt) and in the release record.
+
+16.6 Clock gate flavour, scan order and hold cells
+--------------------------------------------------
+
+The RTL's clock gates are ICGx1_ASAP7_75t_R cells, and the scan stage of release 1.2 gives every one of them the SLVT
+flavour of the clock tree's buffers. With RVT gates, the registers behind them (more than a quarter of the
+partition's) drew the mean clock arrival, from which the port budgets count, 120 ps apart between SS and FF, against
+115 ps at the DFI capture registers, and the DFI window between hold at FF and setup at SS narrowed from 24 to 14 ps on
+average (run 033's partition). The same layout timed with SLVT gates read a window of 28 ps.
+
+The scan chains walk, within runs of four placement bands (10.8 um), the registers of each clock gate in turn, so that
+few shift paths run between two gates, whose skew costs hold buffers. Hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67), which give more delay for their area than the BUFx2 and BUFx4 cells that it otherwise takes.
+The DFI capture chains are evened out with 10 ps of setup in hand against 6 ps of hold, since at the top a port buffer
+and its wire ahead of the partition pin add to hold and take from setup.
+
+16.7 Island balance
+-------------------
+
+Each island tree is padded against its partition's leaves one delay buffer at a time (section 9.5). A delay buffer is
+a step of some 15 ps, so release 1.2 gives the last delay buffer the size and flavour that brings the island nearest
+its aim, and where an island falls short of the window without one, first tries the last repeater of its channel clock
+feed on slower cells of its own size class. Release 1.2 aims the islands 9 ps behind their partitions, not 14. Timed
+with the partition's views, a channel's DFI inputs read the island's late arrival against the partition pin's early
+one, so every ps of lead costs them setup, and release 1.2's partition keeps 6 ps of DFI setup where release 1.1's
+kept 8.8 ps. The views read the DFI inputs 5 ps worse than flat timing at a lead of 14 ps and 9.5 ps better at 8.5 ps,
+and flat timing passes on the routed layout, where the islands stand up to 8.7 ps ahead of their partitions
+(run 034).

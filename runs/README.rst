@@ -67,6 +67,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 031  nhe_top   release 1.1 ECO top, sign-off   +1.1       0            +8.1        none             0      n/a
 033  nhe_part  release 1.2, flow to GDS        -0.9       -1.0         +2.6        none             0      n/a
 033  nhe_top   release 1.2, flow to GDS        -3.6       -47.6        +10.2       none             0      n/a
+034  nhe_part  release 1.2, whole sign-off     +5.1       0            +6.7        none             0      n/a
+034  nhe_top   release 1.2, whole sign-off     +9.3       0            +11.3       none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -75,7 +77,7 @@ detailed routing fills with ease, and the worst gcell. From run 009 on,
 the figures are the flow's final timing on extracted parasitics: WNS and
 TNS at SS, hold at FF, and overflow the global route's (none: no gcell
 over its capacity), and DRC is the router's own marker count on the final
-layout; runs 024, 026 and 028 to 030 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
+layout; runs 024, 026, 028 to 030 and 034 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
 reports, SRAMs included, and the partitions' area in the top's figure;
 run 001 gives synthesis area. The hold figures of runs 002 and 004 are a
 clock-gating check on the test clock mux that the constraints of the time
@@ -150,3 +152,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``033_release_1_2.rst``: release 1.2's layouts of both levels, the macro
   port gates in the clock tree, hold on sign-off's extraction, the released
   outline and pins, and the partition's power.
+- ``034_release_1_2_closure.rst``: release 1.2's misses mended: SLVT clock
+  gates, scan chains by gate, delay cells for hold, the island balance's
+  trim and lead, and the whole sign-off of both levels.

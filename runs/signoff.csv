@@ -16,19 +16,19 @@ nhe_part,timed_endpoints,51818
 nhe_part,wire_length_um,241395
 nhe_part_r12,bench_key_lanes,4
 nhe_part_r12,bench_keys_per_pc_cycle,4
-nhe_part_r12,cell_area_um2,7454.08
+nhe_part_r12,cell_area_um2,7101.47
 nhe_part_r12,core_area_um2,12145.5
 nhe_part_r12,die_area_um2,15642.8
 nhe_part_r12,excepted_endpoints,550
 nhe_part_r12,exceptions,48
-nhe_part_r12,hold_slack_ns,0.005152
+nhe_part_r12,hold_slack_ns,0.006669
 nhe_part_r12,max_delays_ns,6.5
 nhe_part_r12,period_ns,0.666667
-nhe_part_r12,power_mw,81.6373
-nhe_part_r12,setup_slack_ns,0.000199
+nhe_part_r12,power_mw,78.3204
+nhe_part_r12,setup_slack_ns,0.005089
 nhe_part_r12,synth_cells,38435
 nhe_part_r12,timed_endpoints,51887
-nhe_part_r12,wire_length_um,249821
+nhe_part_r12,wire_length_um,243320
 nhe_top,bench_key_lanes,4
 nhe_top,bench_keys_per_pc_cycle,4
 nhe_top,cell_area_um2,4603.42
@@ -61,3 +61,19 @@ nhe_top_eco,setup_slack_ns,0.001079
 nhe_top_eco,synth_cells,19903
 nhe_top_eco,timed_endpoints,46188
 nhe_top_eco,wire_length_um,377102
+nhe_top_r12,bench_key_lanes,4
+nhe_top_r12,bench_keys_per_pc_cycle,4
+nhe_top_r12,cell_area_um2,4440.48
+nhe_top_r12,core_area_um2,76381.6
+nhe_top_r12,die_area_um2,77710.8
+nhe_top_r12,excepted_endpoints,2772
+nhe_top_r12,exceptions,47
+nhe_top_r12,hold_slack_ns,0.01126
+nhe_top_r12,lane_rate,1
+nhe_top_r12,max_delays_ns,3.40667
+nhe_top_r12,period_ns,0.666667
+nhe_top_r12,power_mw,339.558
+nhe_top_r12,setup_slack_ns,0.009319
+nhe_top_r12,synth_cells,19444
+nhe_top_r12,timed_endpoints,46278
+nhe_top_r12,wire_length_um,375052
