@@ -275,12 +275,12 @@ are those of the patched bench, run 031.
      - ABORT's write response in the same cycle as ctl_start rises, with no bin change: a partition sees ctl_start a cycle before ctl_abort and starts its bank clear, so DONE comes 150 clk_bd cycles after ABORT, while the bound as first written counted only a clear already running when the abort began.
      - minor
      - The third event of the bound is, for an abort within 160 clk_bd cycles of START's write response, the point 160 cycles after that response.
-     - soft_abort: ABORT 20 clk_bd cycles after START's write response in the full bin, DONE 112 ns after that response against the 224-cycle bound. The reviewer's sweep over the first cycles after START is not in the bench.
+     - soft_abort: ABORT answered 6 to 18 clk_bd cycles after START's (22 with a bin change), in both bins with and without a bin change, each point checked against the bound and followed by an exact job (run 035).
    * - E5
      - A second command waiting in the command port becomes presented when the first moves just after ABORT, and cmd0_ready is then held low for 600 cycles: DONE comes 624 cycles after ABORT, beyond a bound that counts only commands presented when the abort began.
      - minor
      - The second event is the move of every command presented up to 8 clk_bd cycles after the abort began, as the rule that no new command is presented from then on gives.
-     - The reviewer's simulation only. soft_abort holds one spill add behind cmd_ready, and the entry queued behind it is dropped by the abort, so no second command is presented.
+     - soft_abort: cmd_ready held low on every channel from 0 to 8 cycles after the ABORT's response, so that the ports hold commands presented after a move that followed the abort; no DONE while one is held, DONE within 64 cycles of its move (run 035).
    * - E6
      - An ABORT whose write response comes as the engine finds every partition done is ignored, and STATUS reads DONE without ABORTED, while the access table said that an ABORT while BUSY aborts the job.
      - minor

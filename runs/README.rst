@@ -69,6 +69,7 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 033  nhe_top   release 1.2, flow to GDS        -3.6       -47.6        +10.2       none             0      n/a
 034  nhe_part  release 1.2, whole sign-off     +5.1       0            +6.7        none             0      n/a
 034  nhe_top   release 1.2, whole sign-off     +9.3       0            +11.3       none             0      n/a
+035  nhe_top   release 1.1 bench, mutants      n/a        n/a          n/a         n/a              n/a    n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -155,3 +156,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``034_release_1_2_closure.rst``: release 1.2's misses mended: SLVT clock
   gates, scan chains by gate, delay cells for hold, the island balance's
   trim and lead, and the whole sign-off of both levels.
+- ``035_release_1_1_bench.rst``: release 1.1's soft_abort cases from its
+  review, the bench's build time, and the bench, gate-level and mutant
+  checks of releases 1.1 and 1.2 with them.
