@@ -483,5 +483,5 @@ Views                     ``make handoff`` builds release 1.2's views into build
 Release 1.2's partition draws 78.32 mW and the block 339.56 mW on the workload, against 105.577 mW and 504.089 mW for
 release 1.1 (sign-off's power check, typical corner, with the SRAM estimates of section 8). Its clock gates are SLVT
 cells, and its hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which a netlist simulation must model. The
-status of release 1.2 and its figures are in the README and in the release records (runs/033_release_1_2.rst and
-runs/034_release_1_2_closure.rst).
+status of release 1.2 and its figures are in the README and in the records of runs 033, 034 and 036, the last of
+which ran the sign-off of all three releases from one clean checkout.

@@ -44,7 +44,7 @@ bands (10.8 um), and let hold repair use the kit's delay cells (HB1xp67 to
 HB4xp67). The partition evens its DFI chains out with 10 ps of setup in
 hand against 6 ps of hold (specification, section 16.6). The patch's
 assertions a_gate_holds, a_wb_take_clocked and a_wb_spare_clocked now cover
-review findings P1 and P2 (doc/design_review.rst, section 6). The island
+review findings P1 and P2 (Tomato-NHE Design Review, section 6). The island
 balance trims its last delay buffer and, where an island falls short of
 its window, the last repeater of its channel feed, and aims at 9 ps behind
 the partition (section 16.7). The ECO stage routes again, once, the nets

@@ -6,7 +6,7 @@ Run 035: release 1.1's bench, the abort cases added
 =========
 
 Release 1.1's soft_abort run left out four cases that its review worked
-through (doc/design_review.rst, section 5): ABORT over the first cycles
+through (Tomato-NHE Design Review, section 5): ABORT over the first cycles
 after START (E4), a command presented after an abort and then held (E5), a
 second CTRL write after an abort, and a held command ended by rst_bd_n.
 The builds with KEY_LANES 2 and 3 did not run soft_abort. Release 1.1's

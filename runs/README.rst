@@ -70,6 +70,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 034  nhe_part  release 1.2, whole sign-off     +5.1       0            +6.7        none             0      n/a
 034  nhe_top   release 1.2, whole sign-off     +9.3       0            +11.3       none             0      n/a
 035  nhe_top   release 1.1 bench, mutants      n/a        n/a          n/a         n/a              n/a    n/a
+036  nhe_part  three releases, sign-off       +5.1       0            +6.7        none             0      n/a
+036  nhe_top   three releases, sign-off       +9.3       0            +11.3       none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -78,7 +80,7 @@ detailed routing fills with ease, and the worst gcell. From run 009 on,
 the figures are the flow's final timing on extracted parasitics: WNS and
 TNS at SS, hold at FF, and overflow the global route's (none: no gcell
 over its capacity), and DRC is the router's own marker count on the final
-layout; runs 024, 026, 028 to 030 and 034 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
+layout; runs 024, 026, 028 to 030, 034 and 036 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
 reports, SRAMs included, and the partitions' area in the top's figure;
 run 001 gives synthesis area. The hold figures of runs 002 and 004 are a
 clock-gating check on the test clock mux that the constraints of the time
@@ -159,3 +161,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``035_release_1_1_bench.rst``: release 1.1's soft_abort cases from its
   review, the bench's build time, and the bench, gate-level and mutant
   checks of releases 1.1 and 1.2 with them.
+- ``036_make_signoff_three_releases.rst``: make signoff of releases 1.0,
+  1.1 and 1.2 from a clean checkout, release 1.2's release bars and make
+  handoff, with the time of each step.
