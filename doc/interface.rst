@@ -69,7 +69,9 @@ cfg_rvalid                         out    1      Read data valid
 cfg_rready                         in     1      Read data ready
 cfg_rdata                          out    32     Read data, 0 with SLVERR
 cfg_rresp                          out    2      2'b00 OKAY, 2'b10 SLVERR
-cfg_irq                            out    1      Interrupt, level, registered, high while STATUS.DONE and IRQ_ENABLE bit 0 are set
+cfg_irq                            out    1      Level interrupt from a register, high from the clk_cfg cycle after
+                                                 STATUS.DONE and IRQ_ENABLE bit 0 are both set, low from the cycle
+                                                 after either clears
 =================================  =====  =====  ===========================================================
 
 1.3 Scan ports
@@ -180,24 +182,28 @@ ID reads 0x4E48_0202 in a build with KEY_LANES = 2 and 0x4E48_0302 with KEY_LANE
 3.2 STATUS fields
 -----------------
 
-STATUS holds the fields below. DONE and ABORTED are cleared by writing 1 to their bit. Writes to other bits are ignored.
+STATUS holds the fields below. The Reset column gives the value after the power-up reset, with every reset asserted.
+DONE and ABORTED are cleared by writing 1 to their bit, and when START is accepted. Writes to other bits are ignored.
 When a DONE or ABORTED event and a clearing write meet in one cycle, the bit stays set.
 
 ======  ============  ======  =====  ===================================================================
 Bits    Field         Access  Reset  Meaning
 ======  ============  ======  =====  ===================================================================
-0       BUSY          R       0      Set when START is accepted, cleared when DONE is set. Not cleared by rst_cfg_n
+0       BUSY          R       0      Set when START is accepted, cleared when DONE is set. Not cleared by
+                                     rst_cfg_n alone (section 10.2)
 1       DONE          W1C     0      Job finished or aborted
 2       ABORTED       W1C     0      The job was aborted by ABORT or a reset, set together with DONE
 3       READY         R       0      Every switch is done and every partition has cleared its banks
-15:8    LOST          R       0      Bit 2n+k, a count of channel n, pseudo-channel k was lost
-23:16   OVERRUN       R       0      Bit 2n+k, a key beat of channel n, pseudo-channel k was dropped
+15:8    LOST          R       0      Bit 2n+k, a count of channel n, pseudo-channel k was lost. Not cleared
+                                     by rst_cfg_n or rst_ch{n}_n, nor by rst_bd_n while no job runs
+23:16   OVERRUN       R       0      Bit 2n+k, a key beat of channel n, pseudo-channel k was dropped. Not
+                                     cleared by rst_cfg_n or rst_ch{n}_n, nor by rst_bd_n while no job runs
 27:24   SWITCH_DONE   R       live   Bit n, both clock switches of channel n select the job's source
 ======  ============  ======  =====  ===================================================================
 
-READY falls when the first partition finishes its work, and is 0 while no job runs. LOST and OVERRUN are cleared when
-START is accepted, may rise during the job and are final when DONE is set. After all
-resets have ended and no switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after reset.
+READY falls as the partitions leave the job, reads 0 by the time DONE is set, and is 0 while no job runs. LOST and
+OVERRUN are cleared when START is accepted, may rise during the job and are final when DONE is set. After all resets
+have ended and no switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after the power-up reset.
 
 3.3 Access responses
 --------------------
@@ -289,6 +295,9 @@ gearbox full. Such a beat is dropped, its keys count towards KEY_COUNT but are n
 OVERRUN bit is set. The histogram is then short by the keys of the dropped beats, every bin being at most its true
 value. Within the rate no beat is ever dropped.
 
+The key gearbox passes the oldest keys first, at most KEY_LANES a cycle, and key i of a cycle updates bank i unless it
+joins an older key of its bin in that cycle (section 8). Banks KEY_LANES to 3 are therefore not used.
+
 
 6 Sequencer Commands
 ====================
@@ -355,7 +364,7 @@ not specified and the bench must not check it.
 
    * - Case
      - Outcome
-   * - Keys of one bin in one beat
+   * - Keys of one bin in one cycle (one beat when KEY_LANES is 4)
      - Combined into one update of the bank of the first such lane. Exact.
    * - Keys of one bin, or of bins sharing a bank word, on one bank 1 to 3 cycles apart
      - The newer update takes the older one's written word by forwarding. No SRAM output from a read of a word being written is ever used. Exact.
@@ -388,7 +397,7 @@ not specified and the bench must not check it.
    * - START during a job
      - SLVERR.
    * - START during a reset or its hold-off
-     - SLVERR.
+     - SLVERR once rst_bd_n or any rst_ch{n}_n has been asserted for more than 6 clk_bd cycles, and during the hold-off. A START answered sooner may be accepted, and the reset then aborts its job.
    * - ABORT while no job runs, or ABORT and START in one write
      - As section 3.3 gives. Nothing is kept for a later job.
    * - ABORT during a reset, its hold-off or a reset's abort
@@ -451,18 +460,20 @@ rst_ch{n}_n    Partition n, island n and both FIFOs of         Aborts the job   
 rst_bd_n       The top's clk_bd logic, the job registers       Aborts the job                   20 clk_bd cycles (20 ns)
                (select reset to clk_bd), every partition,
                island and FIFO
-rst_cfg_n      The AXI4-Lite port and the registers of         The job goes on from its job     4 clk_cfg cycles (8 ns)
-               section 3, including DONE and ABORTED           registers
+rst_cfg_n      The AXI4-Lite port, cfg_irq, HASH_MULT,         The job goes on from its job     4 clk_cfg cycles (8 ns)
+               KEY_COUNT, JOB_CFG, IRQ_ENABLE, DONE and        registers
+               ABORTED
 =============  ==============================================  ===============================  ========================
 
 clk_bd and clk_cfg must run during every reset. If channel n was in the full bin, ck_ch{n} must run during the first
 16 clk_bd cycles of rst_ch{n}_n or rst_bd_n, and after the release of rst_ch{n}_n while the switches return to it.
 
 While a reset is asserted, the ports behind it take no transfer. cmd{n}_valid is low, DFI beats are ignored and the
-AXI4-Lite ready outputs are low during rst_cfg_n. A reset while no job runs changes nothing else that software can see,
-except that SWITCH_DONE of the channels concerned reads 0 while their switches move. After rst_bd_n the select is
-clk_bd, so the next full-bin job starts with a bin change. If rst_cfg_n is asserted at the moment a job ends, DONE can
-be missed, and BUSY falling shows the end.
+AXI4-Lite ready outputs are low during rst_cfg_n. Apart from the registers that rst_cfg_n resets, a reset while no job
+runs changes nothing that software can see except SWITCH_DONE. A channel's bit reads 0 while its switches move, and
+every bit reads 0 from the assertion of rst_bd_n until its release has passed the top's synchronizers. After rst_bd_n
+the select is clk_bd, so the next full-bin job starts with a bin change. If rst_cfg_n is asserted at the moment a job
+ends, DONE can be missed, and BUSY falling shows the end.
 
 10.2 Abort
 ----------
@@ -484,6 +495,11 @@ ABORT. The outcome is as below.
 - The DRAM tables hold undefined values. The next job is exact.
 
 An abort by rst_bd_n resets every partition, so no acknowledge is awaited and ABORTED and DONE follow its release.
+The job ends without DONE and ABORTED if rst_cfg_n and rst_bd_n overlap during it, or if rst_cfg_n is asserted after
+the release of rst_bd_n but before the abort's DONE. Here rst_cfg_n counts as asserted until 6 clk_bd cycles after its
+release (its synchronizer and one clk_cfg cycle). BUSY then reads 0 once rst_cfg_n is released and rst_bd_n has been
+asserted, because no register that survives both resets records the job.
+
 An ABORT resets nothing, so the switches keep the job's select and the next job with the same BIN_SEL needs no move.
 An ABORT before READY while the switches move lets them finish, and ck_ch{n} must then run until DONE is set and
 SWITCH_DONE reads 4'hF, since a switch can take longer than the drain.
@@ -530,9 +546,11 @@ Total, against the bound of 64                                                  
 10.3 After a reset ends
 -----------------------
 
-START gets SLVERR while rst_bd_n or any rst_ch{n}_n is asserted and during a hold-off of 32 clk_bd cycles after its
-release, which covers a switch move and the synchronizers. A START whose write completes 40 or more clk_bd cycles after
-the last release is accepted. Between 32 and 40 cycles either response may come.
+START gets SLVERR once rst_bd_n or any rst_ch{n}_n has been asserted for more than 6 clk_bd cycles, and during the
+hold-off. The configuration port sees these resets through a two-stage clk_cfg synchronizer, so a START answered sooner
+may be accepted, and the reset then aborts its job. The hold-off covers a switch move and the synchronizers. A START
+whose write response comes 40 or more clk_bd cycles after the last release is accepted if BUSY is 0, and one whose
+response comes within 32 cycles gets SLVERR. Between 32 and 40 cycles either response may come.
 
 An AXI4-Lite access presented in the first cycle after rst_cfg_n is released waits for ready, which stays low for the
 two synchronizer cycles, and then completes normally. A command ready or DFI beat in the first cycle after a channel

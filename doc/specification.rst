@@ -115,9 +115,11 @@ Stage  Unit                  Work
 The SRAM captures the read at the edge that ends stage 5 and writes at the edge that ends stage 8. A beat sampled at
 the pins therefore reaches its counter write nine edges later, inside the limit of ten cycles.
 
-With KEY_LANES below 4 the gearbox between stages 0 and 1 takes four-key beats and feeds KEY_LANES keys a cycle.
-Combining then works on the keys of one cycle. The gearbox holds two beats, which a sequencer that sends at most KEY_LANES beats in any four consecutive
-cycles never overfills. A beat that finds it full is dropped and sets the sticky overrun status.
+With KEY_LANES below 4 the gearbox between stages 0 and 1 takes four-key beats and feeds at most KEY_LANES keys a
+cycle, the oldest first. Key i of a cycle takes lane i, and lane j feeds bank j (stage 4), so banks KEY_LANES to 3 take
+no update. Combining then works on the keys of one cycle. The gearbox holds two beats, which a sequencer that sends at
+most KEY_LANES beats in any four consecutive cycles never overfills. A beat that finds it full is dropped and sets the
+sticky overrun status.
 
 3.2 Bank read-modify-write and forwarding
 -----------------------------------------
