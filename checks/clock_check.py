@@ -13,7 +13,7 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 PART_INSERTION    = 380.0
 PART_SKEW         = 60.0
-CLK_BD_INSERTION  = 650.0
+FIXED_INSERTION   = {"full_bin": 380.0, "reduced_bin": 650.0}
 HIERARCHY_SKEW    = 120.0
 ISLAND_SKEW       = 60.0
 CFG_BALANCE       = 120.0
@@ -42,18 +42,23 @@ def judge(ok, message):
         fail(message)
 
 
+def state(message):
+    print(f"info {message}")
+
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 class Leaves:
     """Arrival range of a set of clock pins."""
 
-    def __init__(self, low, high):
+    def __init__(self, low, high, mean=None):
         self.low = low
         self.high = high
+        self.mean = mean
 
     def shifted(self, delay):
-        return Leaves(self.low + delay, self.high + delay)
+        return Leaves(self.low + delay, self.high + delay, self.mean + delay)
 
     def text(self):
         return f"{self.low:.1f}-{self.high:.1f}"
@@ -70,8 +75,8 @@ def span(*sets):
 
 
 def figures(match):
-    high, low = match.groups()[-3:-1]
-    return Leaves(float(low), float(high))
+    mean, high, low = match.groups()[-4:-1]
+    return Leaves(float(low), float(high), float(mean))
 
 
 def read_report(path, mode):
@@ -160,26 +165,31 @@ def own_clk_bd_leaves(top, mode):
 
 
 def check_top(top, part):
-    # clk_bd insertion from the block pin
-    for mode in PART_CLOCK:
+    # Insertion from the block pins against the fixed figures. The PHY's
+    # budget rests on them, and the fixed-insertion timing check judges the
+    # port paths on these trees, so the figures are stated here.
+    for mode, clock in PART_CLOCK.items():
         if top[mode] is None:
             continue
+        figure = FIXED_INSERTION[mode]
         leaves = need(top[mode]["clocks"], "clk_bd", f"top {mode} clk_bd line")
         if leaves is not None:
-            judge(leaves.high <= CLK_BD_INSERTION,
-                  f"top {mode} clk_bd insertion: max {leaves.high:.1f} ps, limit {CLK_BD_INSERTION:.0f}")
+            state(f"top {mode} clk_bd leaves from the block pin: {leaves.text()} ps, mean {leaves.mean:.1f}, "
+                  f"fixed figure {FIXED_INSERTION['reduced_bin']:.0f}")
+        for channel in CHANNELS:
+            leaves = partition_leaves(top, part, mode, channel)
+            if leaves is not None:
+                state(f"u_part{channel} {mode} leaves from the {'ck_ch' + str(channel) if clock == 'ck_ch' else clock} "
+                      f"block pin: {leaves.text()} ps, mean {leaves.mean:.1f}, fixed figure {figure:.0f}")
     if top["reduced_bin"] is None:
         return
 
-    # Partition leaves on clk_bd
+    # Partition leaves on clk_bd against the top's own
     part_sets = []
     for channel in CHANNELS:
         leaves = partition_leaves(top, part, "reduced_bin", channel)
-        if leaves is None:
-            continue
-        part_sets.append(leaves)
-        judge(leaves.high <= CLK_BD_INSERTION,
-              f"u_part{channel} reduced_bin clk_bd insertion: max {leaves.high:.1f} ps, limit {CLK_BD_INSERTION:.0f}")
+        if leaves is not None:
+            part_sets.append(leaves)
     top_leaves = top["reduced_bin"]["clocks"].get("clk_bd")
     if top_leaves is not None and len(part_sets) == len(CHANNELS):
         skew = span(top_leaves, *part_sets)

@@ -14,10 +14,12 @@ COMMON = ["check", "mode", "corner", "side", "unannotated_loaded_drivers"]
 SLACK = ["wns_ps", "tns_ps", "violating_endpoints"]
 REQUIRED = {
     "flat": COMMON + ["unconstrained_endpoints"],
-    "fixed": COMMON + ["fixed_latency_ps", "fixed_ports", "fixed_ports_untimed", "fixed_registers_outside"],
+    "fixed": COMMON + ["fixed_latency_ps", "leaf_low_ps", "leaf_high_ps", "fixed_ports", "fixed_ports_untimed",
+                       "fixed_registers_outside"],
 }
 TITLES = {"flat": "FLAT TIMING", "fixed": "FIXED INSERTION"}
-SIDES = {"SS": "setup", "FF": "hold"}
+# Setup at the slow corner, hold at the slow and the fast corner
+SESSIONS = [("SS", "setup"), ("SS", "hold"), ("FF", "hold")]
 
 
 def read_figures(path):
@@ -43,7 +45,7 @@ def judge(path):
     if check not in REQUIRED:
         return None, None, [f"{path}: unknown check {check!r}"]
     side = figures.get("side")
-    if side != SIDES.get(figures.get("corner")):
+    if (figures.get("corner"), side) not in SESSIONS:
         return check, None, [f"{path}: corner {figures.get('corner')} judged as {side}"]
 
     missing = [name for name in REQUIRED[check] + [f"{side}_{name}" for name in SLACK] if name not in figures]
@@ -55,14 +57,15 @@ def judge(path):
         tns = float(figures[f"{side}_tns_ps"])
         violating = int(figures[f"{side}_violating_endpoints"])
         counts = {name: int(figures[name]) for name in REQUIRED[check] if name not in COMMON[:4]
-                  and name != "fixed_latency_ps"}
+                  and not name.endswith("_ps")}
+        leaves = [float(figures[name]) for name in REQUIRED[check] if name.startswith("leaf_")]
     except ValueError as error:
         return check, None, [f"{path}: unreadable figure ({error})"]
 
-    session = f"{figures['mode']} {figures['corner']}"
+    session = f"{figures['mode']} {figures['corner']} {side}"
     faults = []
     if wns < 0:
-        faults.append(f"{session}: {side} WNS {wns:.1f} ps, TNS {tns:.1f} ps over {violating} endpoints")
+        faults.append(f"{session}: WNS {wns:.1f} ps, TNS {tns:.1f} ps over {violating} endpoints")
     if counts["unannotated_loaded_drivers"]:
         faults.append(f"{session}: {counts['unannotated_loaded_drivers']} loaded drivers without parasitics")
     if check == "flat" and counts["unconstrained_endpoints"]:
@@ -75,8 +78,11 @@ def judge(path):
         if counts["fixed_registers_outside"]:
             faults.append(f"{session}: {counts['fixed_registers_outside']} port path registers outside the partition")
 
-    extra = (f"{counts['unconstrained_endpoints']} unconstrained" if check == "flat"
-             else f"{counts['fixed_ports']} ports at {float(figures['fixed_latency_ps']):.0f} ps")
+    if check == "flat":
+        extra = f"{counts['unconstrained_endpoints']} unconstrained"
+    else:
+        extra = (f"{counts['fixed_ports']} ports against {float(figures['fixed_latency_ps']):.0f} ps, "
+                 f"leaves {leaves[0]:.1f} to {leaves[1]:.1f} ps")
     row = (figures["mode"], figures["corner"], side, f"{wns:.1f}", f"{tns:.1f}", str(violating), extra,
            "FAIL" if faults else "pass")
     return check, row, faults
@@ -98,14 +104,15 @@ def main():
             rows[kind].append(row)
         faults[kind].extend(found)
 
-    # Every mode is judged at both corners.
+    # Every mode is judged in every session.
     for kind, kind_rows in rows.items():
-        corners = {}
+        sessions = {}
         for row in kind_rows:
-            corners.setdefault(row[0], set()).add(row[1])
-        for mode, seen in sorted(corners.items()):
-            for corner in sorted(set(SIDES) - seen):
-                faults[kind].append(f"{mode} {corner}: no session, so {SIDES[corner]} is unjudged")
+            sessions.setdefault(row[0], set()).add((row[1], row[2]))
+        for mode, seen in sorted(sessions.items()):
+            for corner, side in SESSIONS:
+                if (corner, side) not in seen:
+                    faults[kind].append(f"{mode} {corner}: no session, so {side} is unjudged there")
 
     header = ("mode", "corner", "check", "WNS ps", "TNS ps", "failing", "also", "result")
     failed = False

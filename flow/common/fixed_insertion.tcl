@@ -1,55 +1,37 @@
 # ==============================================================================
-# fixed_insertion.tcl : channel ports against the fixed partition insertion
+# fixed_insertion.tcl : channel ports against the PHY's fixed insertion
 # ==============================================================================
 
-# Sourced by flat_timing.tcl once the design is read. The PHY counts each
-# channel port budget from partition leaves clocked exactly the fixed
-# insertion after the block's clock pin, where sign-off counts it from the
-# mean arrival at the top's registers. Both ends of every port path are put
-# at the fixed figure here. The constraints are read as before the clock
-# tree, so that each port delay names its clock alone, and that clock gets
-# the fixed figure as source latency. Each partition register's clock pin
-# then gets a set latency of zero, which clocks it at exactly the source
-# latency while it keeps its real clock slew. The rest of the tree stays
-# propagated and takes no part in these paths, which the check confirms
-# register by register.
-
-# Both ends move with the figure, so the slack does not depend on it and
-# measures each port path against its budget alone.
+# Sourced by flat_timing.tcl once the design is read. The PHY launches and
+# captures each channel port on its own edge, the fixed insertion after the
+# block's clock pin, at every corner. That edge is a virtual clock here,
+# with the fixed figure as its latency, and the channel ports are timed
+# against it. The partition registers keep their real propagated trees, so
+# a tree that is early or late against the figure moves the slack.
 
 if {![dict exists $fixed_insertion $flat_mode]} {
     error "fixed insertion: no fixed figure for mode $flat_mode"
 }
 set latency [dict get $fixed_latency $flat_mode]
 set clocks  [dict get $fixed_insertion $flat_mode]
+set period  [dict get $fixed_period $flat_mode]
 
 # ------------------------------------------------------------------------------
 # Constraints and clocks
 # ------------------------------------------------------------------------------
+# The constraints are read as before the clock tree, so that each port delay
+# names its clock alone, and the channel ports' delays are then replaced.
 set ::clock_tree_built 0
 read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 foreach clock [lsort -unique $clocks] {
-    set_clock_latency -source $latency [get_clocks $clock]
-}
-set fixed_pins 0
-foreach inst $part_instances clock $clocks {
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match $inst/* [get_full_name $pin]]
-                && $clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
-            lappend pins $pin
-        }
-    }
-    if {![llength $pins]} {
-        error "fixed insertion: $clock reaches no register of $inst in $flat_mode"
-    }
-    set_clock_latency -clock $clock 0 $pins
-    incr fixed_pins [llength $pins]
+    create_clock -name ${clock}_phy -period $period
+    set_clock_latency -source $latency [get_clocks ${clock}_phy]
+    set_clock_uncertainty -setup [expr {$fixed_setup_share * $period}] [get_clocks ${clock}_phy]
+    set_clock_uncertainty -hold $fixed_hold_uncertainty [get_clocks ${clock}_phy]
 }
 figure fixed_latency_ps $latency
-figure fixed_register_pins $fixed_pins
 
 # ------------------------------------------------------------------------------
 # Channel ports
@@ -62,6 +44,66 @@ proc port_list {patterns channel} {
     return $found
 }
 
+set dfi_delay [dict get $fixed_dfi_delay $flat_mode]
+set cmd_delay [expr {$fixed_cmd_share * $period}]
+foreach clock $clocks channel [lsearch -all $clocks *] {
+    set dfi_inputs [port_list $fixed_dfi_inputs $channel]
+    set cmd_inputs [port_list $fixed_cmd_inputs $channel]
+    set outputs    [port_list $fixed_outputs $channel]
+    unset_input_delay  [concat $dfi_inputs $cmd_inputs]
+    unset_output_delay $outputs
+
+    set_input_delay  -clock ${clock}_phy -max $dfi_delay $dfi_inputs
+    set_input_delay  -clock ${clock}_phy -min 0          $dfi_inputs
+    set_input_delay  -clock ${clock}_phy -max $cmd_delay $cmd_inputs
+    set_input_delay  -clock ${clock}_phy -min 0          $cmd_inputs
+    set_output_delay -clock ${clock}_phy -max $cmd_delay $outputs
+    set_output_delay -clock ${clock}_phy -min 0          $outputs
+}
+
+# ------------------------------------------------------------------------------
+# Partition leaves
+# ------------------------------------------------------------------------------
+# Arrival of every partition register's clock pin after the block's clock
+# pin, on the side that the session judges, against the fixed figure.
+set leaf_property [dict get {max arrival_max_rise min arrival_min_rise} $side]
+set out [open $report a]
+puts $out "\nPartition leaves from the block's clock pin, $side_name side, fixed figure $latency ps"
+set leaf_low  1e9
+set leaf_high -1e9
+set leaf_pins 0
+foreach inst $part_instances clock $clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {![string match $inst/* [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin $leaf_property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            error "fixed insertion: no $side arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+        error "fixed insertion: $clock reaches no register of $inst in $flat_mode"
+    }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $out [format "  %-8s %-7s %6d pins  %7.1f to %7.1f ps, mean %7.1f ps" $inst $clock [llength $arrivals] \
+        $low $high $mean]
+    set leaf_low  [expr {min($leaf_low, $low)}]
+    set leaf_high [expr {max($leaf_high, $high)}]
+    incr leaf_pins [llength $arrivals]
+}
+close $out
+figure fixed_register_pins $leaf_pins
+figure leaf_low_ps [format %.1f $leaf_low]
+figure leaf_high_ps [format %.1f $leaf_high]
+
+# ------------------------------------------------------------------------------
+# Port paths
+# ------------------------------------------------------------------------------
 set port_count 0
 set untimed {}
 set outside {}
@@ -69,10 +111,10 @@ set worst {}
 set tns 0.0
 set violating 0
 set out [open $report a]
-puts $out "\nChannel ports with partition registers at $latency ps, $side_name"
+puts $out "\nChannel ports against the PHY's edge at $latency ps, $side_name"
 
 foreach inst $part_instances clock $clocks channel [lsearch -all $part_instances *] {
-    set inputs  [port_list $fixed_inputs $channel]
+    set inputs  [concat [port_list $fixed_dfi_inputs $channel] [port_list $fixed_cmd_inputs $channel]]
     set outputs [port_list $fixed_outputs $channel]
 
     # Every port must have a timed path.

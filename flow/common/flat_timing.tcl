@@ -3,10 +3,11 @@
 # ==============================================================================
 
 # Sourced by a level's flat_timing.tcl after its settings. Each session times
-# one mode at one corner. The slow corner judges setup, recovery and gating,
-# and the fast corner hold and removal.
+# one mode at one corner on one side. The slow corner judges setup, recovery
+# and gating, and hold and removal as well, since the skew between separately
+# built trees grows there. The fast corner judges hold and removal.
 
-set session      ${flat_check}_${flat_mode}_$flat_corner
+set session      ${flat_check}_${flat_mode}_${flat_corner}_$flat_side
 set report       $flat_dir/$session.rpt
 set figures_file $flat_dir/$session.txt
 file mkdir $flat_dir
@@ -15,11 +16,11 @@ file delete -force $report $figures_file
 if {$flat_check ni {flat fixed}} {
     error "flat timing: FLAT_CHECK is flat or fixed, not $flat_check"
 }
-if {![dict exists {SS max FF min} $flat_corner]} {
-    error "flat timing: FLAT_CORNER is SS or FF, not $flat_corner"
+if {"$flat_corner $flat_side" ni {{SS setup} {SS hold} {FF hold}}} {
+    error "flat timing: FLAT_CORNER and FLAT_SIDE are SS setup, SS hold or FF hold, not $flat_corner $flat_side"
 }
-set side [dict get {SS max FF min} $flat_corner]
-set side_name [dict get {max setup min hold} $side]
+set side [dict get {setup max hold min} $flat_side]
+set side_name $flat_side
 
 set figures {}
 proc figure {name value} {

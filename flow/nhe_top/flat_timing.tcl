@@ -7,6 +7,7 @@ source flow/nhe_top/settings.tcl
 set flat_check   $::env(FLAT_CHECK)
 set flat_mode    $::env(FLAT_MODE)
 set flat_corner  $::env(FLAT_CORNER)
+set flat_side    $::env(FLAT_SIDE)
 set flat_dir     $::env(FLAT_DIR)
 set_thread_count $::env(FLAT_THREADS)
 
@@ -23,15 +24,22 @@ set flat_sdc     constraints/${level}_flat_$flat_mode.sdc
 # Fixed insertion
 # ------------------------------------------------------------------------------
 # The PHY and the base die assume the partition leaves at these insertions
-# from the block's clock pins (Tomato-NHE Specification, sections 5.3 and
-# 9.6). Partition n, in the order of part_instances, runs on its channel
-# clock in the full bin and on clk_bd in the reduced bin, and the DFI and
-# command ports of channel n are checked against it.
+# from the block's clock pins, at every corner (Tomato-NHE Specification,
+# sections 5.3 and 9.6). Partition n, in the order of part_instances, runs
+# on its channel clock in the full bin and on clk_bd in the reduced bin, and
+# the DFI and command ports of channel n are timed against the PHY's edge
+# with the port budgets of Tomato-NHE Specification, sections 9.1 and 9.3.
 set fixed_insertion [dict create \
     full_bin    {ck_ch0 ck_ch1 ck_ch2 ck_ch3} \
     reduced_bin {clk_bd clk_bd clk_bd clk_bd}]
-set fixed_latency   [dict create full_bin 380.0 reduced_bin 650.0]
-set fixed_inputs    {dfi%d_* cmd%d_ready}
-set fixed_outputs   {cmd%d_valid cmd%d_write cmd%d_addr* cmd%d_data*}
+set fixed_latency          [dict create full_bin 380.0 reduced_bin 650.0]
+set fixed_period           [dict create full_bin 666.667 reduced_bin 1000.0]
+set fixed_dfi_delay        [dict create full_bin 435.0 reduced_bin 650.0]
+set fixed_cmd_share        0.45
+set fixed_setup_share      0.03
+set fixed_hold_uncertainty 8.0
+set fixed_dfi_inputs       {dfi%d_*}
+set fixed_cmd_inputs       {cmd%d_ready}
+set fixed_outputs          {cmd%d_valid cmd%d_write cmd%d_addr* cmd%d_data*}
 
 source flow/common/flat_timing.tcl
