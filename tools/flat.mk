@@ -6,7 +6,8 @@ FLAT_DIR       ?= build/nhe_top/flat
 FLAT_THREADS   := 2
 FLAT_MODES     := full_bin reduced_bin scan_shift
 FIXED_MODES    := full_bin reduced_bin
-FLAT_CORNERS   := SS FF
+# Setup at SS, hold at SS and at FF
+FLAT_SESSIONS  := SS_setup SS_hold FF_hold
 
 # Release 1.0's top and the ECO's top of release 1.1, each with the partition.
 FLAT_DIR_nhe_top        := $(FLAT_DIR)
@@ -18,6 +19,11 @@ FLAT_DIR_nhe_top_r12    := build/nhe_top_r12/flat
 FLAT_INPUTS_nhe_top_r12 := build/nhe_top_r12/17_final.odb build/nhe_part_r12/17_final.odb flow/nhe_top_r12/flat_timing.tcl \
                            flow/nhe_top_r12/settings.tcl flow/nhe_top/flat_timing.tcl flow/nhe_top/settings.tcl \
                            flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
+FLAT_DIR_nhe_top_r13    := build/nhe_top_r13/flat
+FLAT_INPUTS_nhe_top_r13 := build/nhe_top_r13/17_final.odb build/nhe_part_r12/17_final.odb flow/nhe_top_r13/flat_timing.tcl \
+                           flow/nhe_top_r13/settings.tcl flow/nhe_top_r12/settings.tcl flow/nhe_top/flat_timing.tcl \
+                           flow/nhe_top/settings.tcl flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl \
+                           tools/flat.mk
 FLAT_INPUTS_nhe_top_eco := build/nhe_top_eco/17_final.odb build/nhe_part/17_final.odb flow/nhe_top_eco/flat_timing.tcl \
                            flow/nhe_top_eco/settings.tcl flow/nhe_top/settings.tcl flow/kit.tcl \
                            flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
@@ -25,29 +31,31 @@ FLAT_INPUTS_nhe_top_eco := build/nhe_top_eco/17_final.odb build/nhe_part/17_fina
 # ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
-# One layout session for each check, mode and corner.
-# $(1) level, $(2) flat or fixed, $(3) mode, $(4) corner
+# One layout session for each check, mode, corner and side.
+# $(1) level, $(2) flat or fixed, $(3) mode, $(4) corner and side
 define flat_rule
 $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).txt: $(FLAT_INPUTS_$(1)) constraints/nhe_top_flat_$(3).sdc constraints/nhe_top_$(3).sdc
 	@mkdir -p $(FLAT_DIR_$(1))
-	FLAT_CHECK=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_DIR=$(FLAT_DIR_$(1)) FLAT_THREADS=$(FLAT_THREADS) \
+	FLAT_CHECK=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(word 1,$(subst _, ,$(4))) FLAT_SIDE=$(word 2,$(subst _, ,$(4))) \
+	    FLAT_DIR=$(FLAT_DIR_$(1)) FLAT_THREADS=$(FLAT_THREADS) \
 	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).log flow/$(1)/flat_timing.tcl \
 	    > $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out 2>&1 || { tail -30 $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out; exit 1; }
 	@test -f $$@ || { echo "flat timing: the session wrote no $$@"; exit 1; }
 	@grep '^flat: ' $(FLAT_DIR_$(1))/$(2)_$(3)_$(4).out
 endef
 
-$(foreach level,nhe_top nhe_top_eco nhe_top_r12,\
-    $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),flat,$(mode),$(corner))))) \
-    $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(level),fixed,$(mode),$(corner))))))
+$(foreach level,nhe_top nhe_top_eco nhe_top_r12 nhe_top_r13,\
+    $(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(level),flat,$(mode),$(session))))) \
+    $(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(level),fixed,$(mode),$(session))))))
 
-flat_results  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR_$(1))/flat_$(mode)_$(corner).txt))
-fixed_results = $(foreach mode,$(FIXED_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR_$(1))/fixed_$(mode)_$(corner).txt))
+flat_results  = $(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR_$(1))/flat_$(mode)_$(session).txt))
+fixed_results = $(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR_$(1))/fixed_$(mode)_$(session).txt))
 
 # ------------------------------------------------------------------------------
 # Verdicts
 # ------------------------------------------------------------------------------
-.PHONY: flat-timing fixed-insertion flat-timing-eco fixed-insertion-eco flat-timing-r12 fixed-insertion-r12
+.PHONY: flat-timing fixed-insertion flat-timing-eco fixed-insertion-eco flat-timing-r12 fixed-insertion-r12 \
+        flat-timing-r13 fixed-insertion-r13
 
 flat-timing: $(call flat_results,nhe_top) checks/flat_timing_check.py
 	python3 checks/flat_timing_check.py $(call flat_results,nhe_top)
@@ -66,3 +74,9 @@ flat-timing-r12: $(call flat_results,nhe_top_r12) checks/flat_timing_check.py
 
 fixed-insertion-r12: $(call fixed_results,nhe_top_r12) checks/flat_timing_check.py
 	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_r12)
+
+flat-timing-r13: $(call flat_results,nhe_top_r13) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call flat_results,nhe_top_r13)
+
+fixed-insertion-r13: $(call fixed_results,nhe_top_r13) checks/flat_timing_check.py
+	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_r13)

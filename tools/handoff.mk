@@ -5,7 +5,9 @@
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_LEVELS  := nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12
+# Release 1.3's levels: release 1.2's partition and release 1.3's top. The
+# earlier releases' views are built at the commit that the README names.
+HANDOFF_LEVELS  := nhe_part_r12 nhe_top_r13
 HANDOFF_MODES   := full_bin reduced_bin scan_shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -31,6 +33,11 @@ handoff_nhe_top_r12_INPUTS  := build/nhe_top_r12/17_final.odb flow/nhe_top_r12/s
                                flow/nhe_top/settings.tcl flow/kit.tcl build/nhe_part_r12/views/nhe_part.lef \
                                build/nhe_part_r12/views/nhe_part_SS.lib build/nhe_part_r12/views/nhe_part_FF.lib
 handoff_nhe_top_r12_STEM    := nhe_top
+handoff_nhe_top_r13_INPUTS  := build/nhe_top_r13/17_final.odb flow/nhe_top_r13/settings.tcl \
+                               flow/nhe_top_r12/settings.tcl flow/nhe_top/settings.tcl flow/kit.tcl \
+                               build/nhe_part_r12/views/nhe_part.lef build/nhe_part_r12/views/nhe_part_SS.lib \
+                               build/nhe_part_r12/views/nhe_part_FF.lib
+handoff_nhe_top_r13_STEM    := nhe_top
 
 # The top times each partition through the partition's hand-off view of the
 # same mode and corner. $(1) mode, $(2) corner
@@ -39,6 +46,7 @@ handoff_nhe_top_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
 handoff_nhe_top_eco_BLOCK_LIBS = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
 handoff_nhe_part_r12_BLOCK_LIBS =
 handoff_nhe_top_r12_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part_r12/nhe_part_r12_$(1)_$(2).lib
+handoff_nhe_top_r13_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part_r12/nhe_part_r12_$(1)_$(2).lib
 
 # The partition's abstract comes from its view session; the top's is
 # written here.
@@ -47,6 +55,7 @@ handoff_nhe_top_LEF  := $(HANDOFF_WORK)/nhe_top.lef
 handoff_nhe_top_eco_LEF := $(HANDOFF_WORK)/nhe_top_eco.lef
 handoff_nhe_part_r12_LEF := build/nhe_part_r12/views/nhe_part.lef
 handoff_nhe_top_r12_LEF  := $(HANDOFF_WORK)/nhe_top_r12.lef
+handoff_nhe_top_r13_LEF  := $(HANDOFF_WORK)/nhe_top_r13.lef
 
 # $(1) level, $(2) log name, $(3) environment, $(4) script
 handoff_session = @mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK) $(HANDOFF_DIR)/logs; \
@@ -87,6 +96,10 @@ $(HANDOFF_WORK)/nhe_top_eco.lef: $(handoff_nhe_top_eco_INPUTS) flow/handoff/abst
 
 $(HANDOFF_WORK)/nhe_top_r12.lef: $(handoff_nhe_top_r12_INPUTS) flow/handoff/abstract.tcl
 	$(call handoff_session,nhe_top_r12,nhe_top_r12_abstract,HANDOFF_OUT=$@,flow/handoff/abstract.tcl)
+	@test -s $@ || { echo "handoff: the session wrote no $@"; exit 1; }
+
+$(HANDOFF_WORK)/nhe_top_r13.lef: $(handoff_nhe_top_r13_INPUTS) flow/handoff/abstract.tcl
+	$(call handoff_session,nhe_top_r13,nhe_top_r13_abstract,HANDOFF_OUT=$@,flow/handoff/abstract.tcl)
 	@test -s $@ || { echo "handoff: the session wrote no $@"; exit 1; }
 
 # $(1) level

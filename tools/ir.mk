@@ -10,8 +10,10 @@ IR_RAILS       := VDD VSS
 IR_POWER_nhe_part ?= build/signoff/nhe_part/power/instances.tsv
 IR_POWER_nhe_top  ?= build/signoff/nhe_top/power/instances.tsv
 IR_POWER_nhe_top_eco ?= build/signoff/nhe_top_eco/power/instances.tsv
-IR_POWER_nhe_part_r12 ?= build/signoff/nhe_part_r12/power/instances.tsv
+# Release 1.2's partition is signed off again as release 1.3's.
+IR_POWER_nhe_part_r12 ?= build/signoff/nhe_part_r13/power/instances.tsv
 IR_POWER_nhe_top_r12  ?= build/signoff/nhe_top_r12/power/instances.tsv
+IR_POWER_nhe_top_r13  ?= build/signoff/nhe_top_r13/power/instances.tsv
 
 # The top spreads each partition's current by the partition's power map,
 # which the partition's session of the same rail writes.
@@ -19,6 +21,8 @@ nhe_top_IR_INPUTS     = build/nhe_part/ir/$(1).txt
 nhe_top_eco_IR_INPUTS = build/nhe_part/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl
 nhe_part_r12_IR_INPUTS = flow/nhe_part/ir_check.tcl flow/nhe_part/settings.tcl
 nhe_top_r12_IR_INPUTS  = build/nhe_part_r12/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl
+nhe_top_r13_IR_INPUTS  = build/nhe_part_r12/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl \
+                         flow/nhe_top_r12/settings.tcl
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -37,16 +41,17 @@ build/$(1)/ir/$(2).txt: build/$(1)/17_final.odb flow/$(1)/ir_check.tcl flow/comm
 	@grep '^ir: .* worst_drop' build/$(1)/ir/$(2).out
 endef
 
-$(foreach level,nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
+$(foreach level,nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12 nhe_top_r13,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
 
 IR_RESULTS     := $(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 IR_RESULTS_ECO := $(foreach level,nhe_part nhe_top_eco,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 IR_RESULTS_R12 := $(foreach level,nhe_part_r12 nhe_top_r12,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
+IR_RESULTS_R13 := $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-.PHONY: ir-check ir-check-eco ir-check-r12
+.PHONY: ir-check ir-check-eco ir-check-r12 ir-check-r13
 
 ir-check: $(IR_RESULTS) checks/ir_check.py
 	python3 checks/ir_check.py $(IR_RESULTS)
@@ -56,3 +61,6 @@ ir-check-eco: $(IR_RESULTS_ECO) checks/ir_check.py
 
 ir-check-r12: $(IR_RESULTS_R12) checks/ir_check.py
 	python3 checks/ir_check.py $(IR_RESULTS_R12)
+
+ir-check-r13: $(IR_RESULTS_R13) checks/ir_check.py
+	python3 checks/ir_check.py $(IR_RESULTS_R13)

@@ -62,12 +62,14 @@ endef
 # ------------------------------------------------------------------------------
 # One small session for each mode and corner on a stage's database, timed
 # with that mode's sign-off constraints. Its first line is the summary.
-# $(1) level, $(2) stage, $(3) mode, $(4) corner
+# $(1) level, $(2) stage, $(3) mode, $(4) corner. A later release's level
+# names the released level whose constraints it takes in $(level)_STEM.
 MODE_REPORT_THREADS := 2
 
 define mode_report_rule
 build/$(1)/reports/mode_$(2)_$(3)_$(4).rpt: build/$(1)/$(2).odb flow/common/mode_report.tcl flow/$(1)/settings.tcl \
-                                            flow/kit.tcl tools/layout_hooks.tcl constraints/$(1)_$(3).sdc $($(1)_LAYOUT_INPUTS)
+                                            flow/kit.tcl tools/layout_hooks.tcl \
+                                            constraints/$(if $($(1)_STEM),$($(1)_STEM),$(1))_$(3).sdc $($(1)_LAYOUT_INPUTS)
 	@mkdir -p build/$(1)/reports build/$(1)/logs
 	REPORT_LEVEL=$(1) REPORT_STAGE=$(2) REPORT_MODE=$(3) REPORT_CORNER=$(4) REPORT_THREADS=$(MODE_REPORT_THREADS) \
 	    $(LAYOUT) $(LAYOUT_FLAGS) -log build/$(1)/logs/mode_$(2)_$(3)_$(4).log flow/common/mode_report.tcl \
