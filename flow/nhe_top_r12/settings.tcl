@@ -4,8 +4,11 @@
 
 # Release 1.2 keeps the released top's settings and builds in a folder of
 # its own from the power patch's netlist, around release 1.2's partition.
-set build_name      nhe_top_r12
-set part_build_name nhe_part_r12
+# A later release sets its own build names before it sources this file.
+if {![info exists build_name]} {
+    set build_name      nhe_top_r12
+    set part_build_name nhe_part_r12
+}
 source flow/nhe_top/settings.tcl
 
 # ------------------------------------------------------------------------------
