@@ -50,7 +50,9 @@ include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
         check-floorplan picture-part picture-top picture-top-r12 cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
-        signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 handoff ci ci-bench ci-bench-eco ci-flow clean
+        signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 \
+        r13-source r13 equiv-r13 modes-r13 switch-cover-r13 picture-top-r13 signoff-r13 signoff-part-r13 signoff-top-r13 \
+        handoff ci ci-bench ci-flow clean
 
 all: place-part
 
@@ -168,35 +170,14 @@ picture-top-r12: build/nhe_top_r12/final/nhe_top.gds flow/nhe_top_r12/picture_ro
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-check-floorplan: build/nhe_part/9_detail_place.odb build/nhe_top/9_detail_place.odb
-	python3 checks/floorplan_check.py nhe_part
-	python3 checks/floorplan_check.py nhe_top
-	if [ -f build/nhe_part_r12/9_detail_place.def ]; then \
-	    python3 checks/floorplan_check.py nhe_part --build nhe_part_r12; \
-	fi
-	if [ -f build/nhe_top_r12/9_detail_place.def ]; then \
-	    python3 checks/floorplan_check.py nhe_top --build nhe_top_r12 --part-build nhe_part_r12; \
-	fi
+# Release 1.3's placed levels: the partition is release 1.2's.
+check-floorplan: build/nhe_part_r12/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
+	python3 checks/floorplan_check.py nhe_part --build nhe_part_r12
+	python3 checks/floorplan_check.py nhe_top --build nhe_top_r13 --part-build nhe_part_r12
 
-early:
-	@test -f signoff/nhe_part.toml || { echo "early: signoff/nhe_part.toml is missing"; exit 1; }
-	@test -f signoff/nhe_top.toml || { echo "early: signoff/nhe_top.toml is missing"; exit 1; }
-	@test -f build/nhe_part/9_detail_place.def || { echo "early: no placed partition, run make place-part"; exit 1; }
-	signoff run signoff/nhe_part.toml --early build/nhe_part/9_detail_place.def
-	if [ -f build/nhe_top/9_detail_place.def ]; then \
-	    signoff run signoff/nhe_top.toml --early build/nhe_top/9_detail_place.def; \
-	else \
-	    signoff run signoff/nhe_top.toml --early build/nhe_top/synth/nhe_top.v; \
-	fi
-	if [ -f build/nhe_top_eco/final/nhe_top.def ]; then \
-	    signoff run signoff/nhe_top_eco.toml --early build/nhe_top_eco/final/nhe_top.def; \
-	fi
-	if [ -f build/nhe_part_r12/9_detail_place.def ]; then \
-	    signoff run signoff/nhe_part_r12.toml --early build/nhe_part_r12/9_detail_place.def; \
-	fi
-	if [ -f build/nhe_top_r12/9_detail_place.def ]; then \
-	    signoff run signoff/nhe_top_r12.toml --early build/nhe_top_r12/9_detail_place.def; \
-	fi
+early: build/nhe_part_r12/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
+	signoff run signoff/nhe_part_r13.toml --early build/nhe_part_r12/9_detail_place.def
+	signoff run signoff/nhe_top_r13.toml --early build/nhe_top_r13/9_detail_place.def
 
 # ------------------------------------------------------------------------------
 # Models and bench
@@ -205,9 +186,10 @@ model:
 	@test -x model/murphi/run.sh || { echo "model: model/murphi/run.sh is missing"; exit 1; }
 	model/murphi/run.sh
 
-bench:
-	@test -x tb/run_bench.sh || { echo "bench: tb/run_bench.sh is missing"; exit 1; }
-	tb/run_bench.sh
+# The whole testbench of release 1.3, in its patched copy of the sources.
+bench: $(R13_SRC)/patched
+	@test -x $(R13_SRC)/tb/run_bench.sh || { echo "bench: $(R13_SRC)/tb/run_bench.sh is missing"; exit 1; }
+	$(R13_SRC)/tb/run_bench.sh
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -385,6 +367,109 @@ r12: r12-part build/nhe_top_r12/final/nhe_top.gds \
      $(foreach level,nhe_part_r12 nhe_top_r12,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
 
 # ------------------------------------------------------------------------------
+# Release 1.3: status repair and clock trees at the fixed insertions
+# ------------------------------------------------------------------------------
+# Release 1.3 is release 1.2 with the status patch in eco/ applied after
+# the other two. The patch changes the top's RTL, and adds to the bench and
+# the model, so make stops on a patch that names another file, removes a
+# line of a bench source or touches the partition's RTL. The partition is
+# release 1.2's, and the top is laid out anew from the patched RTL around
+# it, with its clock trees built to the fixed insertions.
+R13_PATCH      := eco/status_keep.patch
+R13_SRC        := build/r13/src
+R13_PART       := build/r13/nhe_part.json
+R13_TOP        := build/r13/nhe_top.json
+
+$(R13_SRC)/patched: $(ECO_PATCH) $(R12_PATCH) $(R13_PATCH) design.json designs/nhe_part.json \
+                    $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/*.f tb/cells/*.sv)
+	@outside=$$(sed -n 's#^+++ b/##p; s#^--- a/##p' $(R13_PATCH) | grep -Ev '^(rtl|tb|model)/[a-z0-9_]*\.(sv|sh)$$|^design\.json$$' | sort -u); \
+	if [ -n "$$outside" ]; then echo "r13: $(R13_PATCH) changes other files: $$outside"; exit 1; fi
+	@removed=$$(awk '/^\+\+\+ b\//{bench = ($$2 ~ /^b\/tb\/.*\.sv$$/)} bench && /^-[^-]/' $(R13_PATCH) | head -3); \
+	if [ -n "$$removed" ]; then echo "r13: $(R13_PATCH) removes bench lines: $$removed"; exit 1; fi
+	@partition=$$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/nhe_part.json \
+	    | grep -Fx -f - <(sed -n 's#^+++ b/##p' $(R13_PATCH))); \
+	if [ -n "$$partition" ]; then echo "r13: $(R13_PATCH) changes the partition's RTL: $$partition"; exit 1; fi
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_SRC)
+	cp -r rtl tb model design.json $(R13_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(R13_SRC) < $(ECO_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(R13_SRC) < $(R12_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(R13_SRC) < $(R13_PATCH)
+	ln -s $(CURDIR)/macros $(R13_SRC)/macros
+	touch $@
+
+$(R13_TOP): $(R13_SRC)/patched eco/release_design.py
+	python3 eco/release_design.py $(R13_SRC) $(R13_SRC)/design.json flow/nhe_top_r13/settings.tcl > $@.tmp
+	mv $@.tmp $@
+
+$(R13_PART): $(R13_SRC)/patched eco/release_design.py designs/nhe_part.json
+	python3 eco/release_design.py $(R13_SRC) designs/nhe_part.json flow/nhe_part_r12/settings.tcl \
+	    $(R13_SRC)/design.json > $@.tmp
+	mv $@.tmp $@
+
+r13-source: $(R13_PART) $(R13_TOP)
+
+# The patched bench's file list, for the switch cover run of release 1.3.
+build/r13/bench.f: $(R13_SRC)/patched
+	sed -E -e 's#^-y (rtl|tb/cells)$$#-y $(R13_SRC)/\1#' -e 's#^(rtl|model|tb)/#$(R13_SRC)/\1/#' \
+	    $(R13_SRC)/tb/bench.f > $@
+
+switch-cover-r13: build/r13/bench.f checks/switch_cover.sh
+	checks/switch_cover.sh build/switch_cover_r13 build/r13/bench.f
+
+# Synthesis of the top from the patched copy, around release 1.2's partition
+nhe_top_r13_SYNTH_INPUTS := build/nhe_part_r12/views/nhe_part_SS.lib
+$(eval $(call synth_rule,nhe_top_r13,$(R13_TOP),$(TOP_SDC),$(TOP_THREADS),blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,nhe_top))
+
+# Layout. Each stage also depends on the settings that release 1.3's take
+# on, and on the released stage script that its own stage sources.
+$(foreach stage,$(TOP_STAGES) views clock_report flat_timing ir_check,\
+    $(eval nhe_top_r13_$(stage)_INPUTS += flow/nhe_top_r12/settings.tcl flow/nhe_top/settings.tcl \
+        $(if $(shell grep -s 'source flow/nhe_top/$(stage).tcl' flow/nhe_top_r13/$(stage).tcl),flow/nhe_top/$(stage).tcl)))
+nhe_top_r13_6_pins_INPUTS += build/nhe_top/6_pins.odb
+nhe_top_r13_LAYOUT_INPUTS := $(nhe_top_r12_LAYOUT_INPUTS)
+nhe_top_r13_10_cts_INPUTS += flow/nhe_top/island_roots.tcl flow/nhe_top_r13/tree_padding.tcl \
+                             flow/nhe_top_r13/insertion_trees.tcl flow/nhe_top/island_balance.tcl \
+                             flow/nhe_top/cfg_balance.tcl \
+                             build/nhe_part_r12/reports/clock_17_final_full_bin.rpt \
+                             build/nhe_part_r12/reports/clock_17_final_reduced_bin.rpt
+$(eval $(call signoff_spef_rule,nhe_top_r13))
+nhe_top_r13_eco_INPUTS += build/nhe_top_r13/16_fill.spef
+
+$(call level_stages,nhe_top_r13,$(TOP_STAGES))
+
+$(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_top_r13,$(stage),$(mode)))))
+
+build/nhe_top_r13/final/nhe_top.gds: build/nhe_top_r13/17_final.odb flow/common/gds_merge.py
+	$(GDS_MERGE) -rd def=build/nhe_top_r13/final/nhe_top.def -rd top=nhe_top \
+	    -rd files=build/nhe_top_r13/final/nhe_top.layout_files -rd out=$@ \
+	    > build/nhe_top_r13/logs/gds.out 2>&1 || { tail -20 build/nhe_top_r13/logs/gds.out; rm -f $@; exit 1; }
+	@tail -2 build/nhe_top_r13/logs/gds.out
+
+picture-top-r13: build/nhe_top_r13/final/nhe_top.gds flow/nhe_top_r13/picture_routed.tcl flow/nhe_top/picture_routed.tcl
+	@mkdir -p build/nhe_top_r13/logs
+	$(PICTURE) -log build/nhe_top_r13/logs/picture_routed.log flow/nhe_top_r13/picture_routed.tcl \
+	    > build/nhe_top_r13/logs/picture_routed.out 2>&1 || { tail -20 build/nhe_top_r13/logs/picture_routed.out; exit 1; }
+	@mkdir -p doc/images
+	magick build/nhe_top_r13/nhe_top_routed.png -colors 32 -define png:compression-level=9 doc/images/nhe_top_r13_routed.png
+	@ls -l doc/images/nhe_top_r13_routed.png
+
+# Equivalence of the top's final netlist with the patched RTL
+$(eval $(call equiv_rule,nhe_top_r13,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part_r12/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,dont_care,nhe_top))
+equiv-r13: build/nhe_part_r12/reports/equiv.rpt build/nhe_top_r13/reports/equiv.rpt
+
+# Slack by mode after each repair step, for release 1.3's two levels, with
+# the released levels' constraints
+nhe_part_r12_STEM := nhe_part
+nhe_top_r13_STEM  := nhe_top
+$(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call mode_report_rule,$(level),$(stage),$(mode),$(corner)))))))
+$(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(eval $(call mode_summary_rule,$(level),$(stage)))))
+modes-r13: $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),build/$(level)/reports/modes_$(stage).rpt))
+
+r13: r12-part build/nhe_top_r13/final/nhe_top.gds \
+     $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # One whole run at a time: each takes most of the machine's memory.
@@ -405,8 +490,15 @@ signoff-part-r12: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS) $(R12_
 signoff-top-r12: build/nhe_top_r12/final/nhe_top.gds $(R12_TOP)
 	signoff run signoff/nhe_top_r12.toml -j 8 --record --out build/signoff/nhe_top_r12
 
-# Release 1.0 and release 1.1 side by side: both levels and the ECO, then the
-# project's own checks on both top databases.
+signoff-part-r13: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS) $(R13_PART)
+	signoff run signoff/nhe_part_r13.toml -j 8 --record --out build/signoff/nhe_part_r13
+
+signoff-top-r13: build/nhe_top_r13/final/nhe_top.gds $(R13_TOP)
+	signoff run signoff/nhe_top_r13.toml -j 8 --record --out build/signoff/nhe_top_r13
+
+# Releases 1.0 to 1.2 build and sign off with the targets below at the
+# commit that the README names. Their rules stay for reference, and make
+# signoff, handoff and ci take release 1.3 alone.
 signoff-r11: gds views clocks eco-abort
 	python3 checks/flow_check.py nhe_part nhe_top
 	$(MAKE) signoff-part
@@ -415,17 +507,20 @@ signoff-r11: gds views clocks eco-abort
 	$(MAKE) -k checks scan-shift xcheck flat-timing fixed-insertion ir-check \
 	    checks-eco scan-shift-eco xcheck-eco flat-timing-eco fixed-insertion-eco ir-check-eco
 
-# Release 1.2: both levels, then the project's own checks on them.
 signoff-r12: r12
 	python3 checks/flow_check.py nhe_part_r12 nhe_top_r12
 	$(MAKE) signoff-part-r12
 	$(MAKE) signoff-top-r12
 	$(MAKE) -k checks-r12 scan-shift-r12 xcheck-r12 flat-timing-r12 fixed-insertion-r12 ir-check-r12
 
-# All three releases.
-signoff:
-	$(MAKE) signoff-r11
-	$(MAKE) signoff-r12
+# Release 1.3: both levels, then the project's own checks on them.
+signoff-r13: r13
+	python3 checks/flow_check.py nhe_part_r12 nhe_top_r13
+	$(MAKE) signoff-part-r13
+	$(MAKE) signoff-top-r13
+	$(MAKE) -k checks-r13 scan-shift-r13 xcheck-r13 flat-timing-r13 fixed-insertion-r13 ir-check-r13
+
+signoff: signoff-r13
 
 include checks/checks.mk
 
@@ -433,7 +528,8 @@ include checks/checks.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, abstract, netlists, parasitics, constraints of each mode and timing
-# views of each mode and corner, for both levels, from the final layouts.
+# views of each mode and corner, for both levels of release 1.3, from the
+# final layouts.
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 
@@ -444,54 +540,38 @@ handoff: $(HANDOFF_FILES)
 # first takes four threads, the flow the partition's eight.
 ci:
 	@mkdir -p build/ci
-	$(MAKE) eco-source r12-source
-	$(MAKE) -j4 ci-bench ci-bench-eco ci-bench-r12 ci-flow
+	$(MAKE) r13-source
+	$(MAKE) -j2 ci-bench ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# Lock, design, bench, coverage and mutants at both levels, and lock,
-# design, bench and mutants on release 1.1's patched sources. Each log is
-# kept whole in build/ci and only its verdict is printed, since it runs
-# beside the flow.
-ci-bench:
+# Lock, design, bench, coverage and mutants on release 1.3's sources, both
+# levels. Each log is kept whole in build/ci and only its verdict is
+# printed, since it runs beside the flow.
+ci-bench: $(R13_PART) $(R13_TOP)
 	@mkdir -p build/ci
-	signoff run signoff/nhe_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_part \
+	signoff run signoff/nhe_part_r13.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_part \
 	    > build/ci/signoff_part.log 2>&1 || { tail -40 build/ci/signoff_part.log; exit 1; }
 	@tail -3 build/ci/signoff_part.log
-	signoff run signoff/nhe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top \
+	signoff run signoff/nhe_top_r13.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top \
 	    > build/ci/signoff_top.log 2>&1 || { tail -40 build/ci/signoff_top.log; exit 1; }
 	@tail -3 build/ci/signoff_top.log
 
-ci-bench-eco: $(ECO_DESIGN)
-	@mkdir -p build/ci
-	signoff run signoff/nhe_top_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_eco \
-	    > build/ci/signoff_eco.log 2>&1 || { tail -40 build/ci/signoff_eco.log; exit 1; }
-	@tail -3 build/ci/signoff_eco.log
-
-# Lock, design, bench and mutants on release 1.2's patched sources, both
-# levels.
-ci-bench-r12: $(R12_PART) $(R12_TOP)
-	@mkdir -p build/ci
-	signoff run signoff/nhe_part_r12.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_part_r12 \
-	    > build/ci/signoff_part_r12.log 2>&1 || { tail -40 build/ci/signoff_part_r12.log; exit 1; }
-	@tail -3 build/ci/signoff_part_r12.log
-	signoff run signoff/nhe_top_r12.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_top_r12 \
-	    > build/ci/signoff_top_r12.log 2>&1 || { tail -40 build/ci/signoff_top_r12.log; exit 1; }
-	@tail -3 build/ci/signoff_top_r12.log
-
 # The flow at full size through detailed routing and the final files of
-# both levels and of release 1.1's ECO, the routed results held to
-# signoff/pending, each repair step timed in every mode, and the final
-# netlists proved equal to the RTL. The layout stages run one at a time at
-# their own thread counts, the mode reports three at a time, and the three
-# proofs side by side.
+# release 1.3's two levels, the routed results held to signoff/pending,
+# each repair step timed in every mode, and the final netlists proved equal
+# to the RTL. Release 1.0's partition and its top's pin stage come first:
+# they are the source of the released pins, outline and timing view that
+# the later releases keep. The layout stages run one at a time at their own
+# thread counts, the mode reports three at a time, and the two proofs side
+# by side.
 ci-flow:
-	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/17_final.odb build/nhe_top_eco/17_final.odb
-	$(MAKE) -j1 build/nhe_part_r12/17_final.odb $(R12_PART_VIEWS) build/nhe_top_r12/17_final.odb
-	python3 checks/flow_check.py nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12
-	$(MAKE) -j$(MODE_REPORT_JOBS) modes
-	$(MAKE) -j3 equiv equiv-eco
-	$(MAKE) -j2 equiv-r12
+	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/6_pins.odb
+	$(MAKE) -j1 build/nhe_part_r12/17_final.odb $(R12_PART_VIEWS) build/nhe_top_r13/17_final.odb
+	python3 checks/flow_check.py nhe_part_r12 nhe_top_r13
+	$(MAKE) -j$(MODE_REPORT_JOBS) modes-r13
+	$(MAKE) -j2 equiv-r13
 
 clean:
-	rm -rf build/nhe_part build/nhe_top build/nhe_top_eco build/nhe_part_r12 build/nhe_top_r12 build/eco build/r12
+	rm -rf build/nhe_part build/nhe_top build/nhe_top_eco build/nhe_part_r12 build/nhe_top_r12 build/nhe_top_r13 \
+	    build/eco build/r12 build/r13

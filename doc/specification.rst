@@ -962,22 +962,22 @@ every register and every macro port. A gate's enable covers every cycle in which
 that differs from the one it holds, and the registers keep their own load conditions behind the gate, except where
 the table says otherwise.
 
-================  ==================================  =========================================================
-Unit              Clock behind the gate               Enable
-================  ==================================  =========================================================
-nhe_sram_128x64   read and write clock pins            the port's read or write enable; in a bank both are fed
-nhe_sram_64x64                                         from the bank gate, whose enable covers both
-nhe_spill_queue   every register but the credit logic  reset, flush, an offer at the port or in the offer
-                                                       pipeline, an opening in the last cycle, a held entry, or
-                                                       the lost-count event
-nhe_merge         copy sums, buffered entry sums,      their own load enables (read_stage2, read_stage3, load)
+================  =====================================  =========================================================
+Unit              Clock behind the gate                  Enable
+================  =====================================  =========================================================
+nhe_sram_128x64   read and write clock pins              the port's read or write enable; in a bank both are fed
+nhe_sram_64x64                                           from the bank gate, whose enable covers both
+nhe_spill_queue   every register but the credit logic    reset, flush, an offer at the port or in the offer
+                                                         pipeline, an opening in the last cycle, a held entry, or
+                                                         the lost-count event
+nhe_merge         copy sums, buffered entry sums,        their own load enables (read_stage2, read_stage3, load)
                   output slots
-nhe_cmd_port      command slots                        take
-nhe_cmd_port      write-back words                     wb_enable; outside write-back both words are empty, so
-                                                       the words that the registers would take are never used
-nhe_async_fifo    output buffer words                  a word arriving from the SRAM or leaving
-nhe_stream_pipe   sink buffer                          a word arriving
-================  ==================================  =========================================================
+nhe_cmd_port      command slots                          take
+nhe_cmd_port      write-back words                       wb_enable; outside write-back both words are empty, so
+                                                         the words that the registers would take are never used
+nhe_async_fifo    output buffer words                    a word arriving from the SRAM or leaving
+nhe_stream_pipe   sink buffer                            a word arriving
+================  =====================================  =========================================================
 
 Assertions guard the gates whose enable is not a register's own load condition. nhe_spill_queue checks that whenever
 its gate is off the queue has no hit, opening, pop, write or loss to come, its compare and open registers are at zero,
