@@ -202,8 +202,10 @@ Bits    Field         Access  Reset  Meaning
 ======  ============  ======  =====  ===================================================================
 
 READY falls as the partitions leave the job, reads 0 by the time DONE is set, and is 0 while no job runs. LOST and
-OVERRUN are cleared when START is accepted, may rise during the job and are final when DONE is set. After all resets
-have ended and no switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after the power-up reset.
+OVERRUN are cleared when START is accepted, may rise during the job and are final when DONE is set. They are also
+cleared when rst_cfg_n and rst_bd_n overlap, rst_bd_n counting as asserted until 6 clk_bd cycles after its release,
+because the clk_cfg domain then cannot tell the two resets from the power-up reset. After all resets have ended and no
+switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after the power-up reset.
 
 3.3 Access responses
 --------------------

@@ -333,17 +333,24 @@ about 5 ns, against the 16 ns of the rule. ck_ch must run whenever a switch move
 5.3 Clock tree plan
 -------------------
 
-The insertion delays below are fixed, because the PHY's and the base die's budgets assume them.
+The insertion delays below are fixed, because the PHY's and the base die's budgets assume them. The table gives the
+plan of each tree and, since release 1.3, how the top builds it.
 
 =============================  ==========================================================================
 Tree                           Plan
 =============================  ==========================================================================
-Partition                      380 ps from the ck_ch or clk_bd pin through the switch to the leaves, skew
-                               60 ps in either functional mode. The switch sits at the partition's centre,
-                               so the south ck_ch pin and the north clk_bd pin each run about 69 um to it
-clk_bd at the top              650 ps from the block pin to every leaf. The trunk reaches each partition's
-                               clk_bd pin at 270 ps, so partition leaves land at 650 ps, within 120 ps of
-                               the top's own leaves
+Partition                      380 ps at most from the ck_ch or clk_bd pin through the switch to the
+                               leaves, skew 60 ps in either functional mode. The switch sits at the
+                               partition's centre, so the south ck_ch pin and the north clk_bd pin each
+                               run about 69 um to it
+ck_ch{n} at the top            The partition's leaves 380 ps after the block pin. The port drives the
+                               partition's feed buffer and the island's feed directly, and delay buffers
+                               ahead of the partition pin bring the partition's mean leaf to the figure
+                               plus a lead of 30 ps (section 17.2)
+clk_bd at the top              650 ps from the block pin to every leaf. A trunk of delay buffers right
+                               after the pin carries every clk_bd load, and brings each partition's
+                               clk_bd pin to about 340 ps, so partition leaves land at 650 ps, within
+                               120 ps of the top's own leaves
 clk_cfg                        Balanced with the top's clk_bd leaves within 120 ps, because paths between
                                the two are timed as synchronous
 Island n                       Balanced against partition n's mean leaf arrival within 60 ps in each
@@ -352,7 +359,8 @@ Island n                       Balanced against partition n's mean leaf arrival 
 
 The top's port budgets count from the islands' mean arrival, so the balance makes them hold for the partitions'
 registers. The DFI and command ports at the top are also timed against the fixed figures by a project check (section
-9.6).
+9.6). The figures hold at every corner in the PHY's budget, while the trees run at about 0.55 of their SS insertion
+at FF.
 
 5.4 Island balance
 ------------------
@@ -691,11 +699,18 @@ select into the switches' synchronizers, which keep their own clocks, to the who
 9.6 Fixed-insertion check at the top
 ------------------------------------
 
-Sign-off counts the top's port budgets from the islands' mean arrival, which may differ from the partition's by the
-60 ps that the island match allows. A 250 ps DFI path could then pass sign-off with 22 ps to spare and miss by 38 ps in the
-PHY's view. A project check therefore times the top's DFI and command ports again with the partition registers clocked
-exactly 380 ps after the ck_ch{n} pin in the full bin and 650 ps after the clk_bd pin in the reduced bin. Both checks
-must pass with the budgets above.
+Sign-off counts the top's port budgets from the islands' mean arrival. The PHY counts them from its own edge, the fixed
+insertion after the block's clock pin (380 ps after ck_ch{n} in the full bin, 650 ps after clk_bd in the reduced
+bin), at every corner. A project check therefore times every DFI and command port of the flat block against a virtual
+clock at that edge, with the budgets above as outside delays, while the partition registers keep their real
+propagated trees. Setup is judged at SS, and hold at SS and FF, in both functional modes, so a tree that is early or
+late against the figure moves the slack of the port paths. The check judges the port paths, not the insertion itself,
+and states the partition leaves' arrival beside each verdict.
+
+At FF the trees run at about 0.55 of their SS insertion while the PHY's edge stays at the figure. The command outputs
+then change about 100 ps (full bin) and 250 ps (reduced bin) before the PHY's edge, more than the outputs' setup at SS
+can give up to delay, so release 1.3 lists both misses (section 17.4). For the same reason the check cannot fail a DFI
+input on hold at FF.
 
 
 10 Cell Use
@@ -1064,3 +1079,109 @@ one, so every ps of lead costs them setup, and release 1.2's partition keeps 6 p
 kept 8.8 ps. The views read the DFI inputs 5 ps worse than flat timing at a lead of 14 ps and 9.5 ps better at 8.5 ps,
 and flat timing passes on the routed layout, where the islands stand up to 8.7 ps ahead of their partitions
 (run 034).
+
+
+17 Release 1.3 Status and Clock Repair
+======================================
+
+Release 1.3 has release 1.2's function, outlines, ports and pins at both levels. It keeps LOST and OVERRUN across a
+reset of one domain while no job runs, and its top builds the clock trees to the fixed insertions of section 5.3. Its
+RTL is release 1.2's with a third patch in eco/ (eco/status_keep.patch), applied after the other two to a copy of the
+sources. The patch changes the top's RTL and adds to the bench and the reference model. make stops on a patch that
+changes any other file, removes a line from a bench source or changes an RTL file of the partition. The partition is
+release 1.2's layout, signed off again with release 1.3's bench, and the top is laid out anew in the released
+floorplan.
+
+17.1 LOST and OVERRUN across resets
+-----------------------------------
+
+The job controller's LOST and OVERRUN fields are in the clk_bd domain, which rst_bd_n resets with every partition's
+sticky bits. nhe_axi_lite keeps a copy of both fields in the clk_cfg domain. The copy takes in the clk_bd fields in
+every cycle, clears when START is accepted, and clears in reset only while the clk_bd domain is also seen in reset.
+STATUS reads the OR of the copy and the clk_bd fields. clk_cfg is synchronous to clk_bd, so the clk_bd fields clear at
+the clk_bd edge after the accepting clk_cfg edge and before the next one, and the copy never takes the last job's bits
+back. The assertion a_fields_cleared checks that order. The table gives the outcome of each reset while no job runs.
+
+=======================================================  =======================================================
+Reset while no job runs                                  LOST and OVERRUN
+=======================================================  =======================================================
+rst_bd_n alone                                           Kept by the clk_cfg copy
+rst_cfg_n alone                                          Kept by the clk_bd fields, which the copy takes in again
+rst_ch{n}_n alone                                        Kept
+rst_cfg_n overlapping rst_bd_n, or every reset           Cleared, as at power-up
+=======================================================  =======================================================
+
+rst_bd_n counts as asserted here until 6 clk_bd cycles after its release, the time its release takes through the
+clk_cfg synchronizer. The bench has twelve runs at most, so the case ends two existing runs. The resets run with four
+lanes ends with a job in which channel 0's sequencer holds cmd_ready low while pseudo-channel 0 streams 13 bins of
+8,192 beats and a 14th of 16,392, which sets LOST bit 0 alone. The lanes run with two and three lanes ends with an
+unpaced job that sets every OVERRUN bit. Each then applies rst_bd_n, rst_cfg_n and a channel reset alone, START, and
+every reset together, and compares STATUS with the reference model before and after each. Without the RTL change both
+runs fail with the STATUS values that the change mends (run 038).
+
+17.2 Clock trees at the fixed insertions
+----------------------------------------
+
+After the tree builder, the clock tree stage brings each partition's mean leaf arrival, its pin arrival plus the mean
+insertion of its own final clock report, to the fixed figure, measured on placement parasitics at SS. The island and
+clk_cfg balance of sections 5.4 and 16.7 then follow the new leaves.
+
+1. The builder hangs a root and a leaf buffer of its own between each ck_ch port and the two feeds that the island
+   roots place at the port. They cost the partition pin some 70 ps and sat between the two feeds, so the port drives
+   both feeds directly.
+2. Delay buffers go in ahead of each partition's ck_ch pin, in the port band, until the mean leaf reaches 380 ps plus
+   a lead of 30 ps. The last one takes the cell that brings the mean nearest the aim without falling short.
+3. A trunk of delay buffers right after the clk_bd pin carries every clk_bd load, the top's own tree, the islands'
+   clk_bd sides and the partitions' clk_bd pins, until the partitions' mean leaf reaches 650 ps.
+
+The full bin's lead follows from the port budgets. With the leaves at the figure, the fixed-insertion check read the
+DFI inputs at -3.5 ps of setup and the command outputs at +50 ps (run 037), since the DFI capture has 212 ps where the
+outputs have 347 (sections 9.1 and 9.3). Each ps of lead moves a ps of setup from the outputs to the inputs and adds
+to the outputs' hold. The table gives the trees of run 038 from the block's pins at SS.
+
+==================================  =============  ============================================================
+Tree                                Figure         Run 038
+==================================  =============  ============================================================
+Partitions from ck_ch{n}            380 ps         408.4 to 430.4 ps, mean 417.3 to 417.7 ps (5 delay buffers)
+Partitions from clk_bd              650 ps         638.1 to 670.3 ps, mean 647.0 to 657.5 ps (trunk of 10)
+Top's own clk_bd leaves             650 ps         627.6 to 677.9 ps, mean 647.1 ps
+clk_cfg leaves                      clk_bd         634.8 to 637.7 ps (22 delay buffers)
+Islands against partitions          60 ps          22.6 to 28.4 ps full bin, 25.0 to 32.2 ps reduced bin
+clk_bd skew across the hierarchy    120 ps         50.3 ps
+==================================  =============  ============================================================
+
+The longer trees carry more of the 5% derate. The reduced bin's port paths and the paths between clk_cfg and clk_bd,
+whose launch and capture share no clock path or are timed from a port's reference register, lose about 10% of the
+200 ps that the trunk adds, at SS and in part at FF.
+
+17.3 Timing checks
+------------------
+
+The fixed-insertion check of section 9.6 times the ports against the PHY's edge with the partition registers on their
+real trees, and judges hold at SS beside setup at SS and hold at FF. Flat timing judges the same three sessions in
+every mode. The verdict of both requires every session of every mode. On release 1.2's layouts, whose partition
+leaves stood at 380 to 474 ps and 435 to 472 ps, the reworked fixed-insertion check fails in five of its six
+sessions, down to -94.0 ps of setup at SS in the reduced bin (run 037).
+
+17.4 Results and open items
+---------------------------
+
+The table gives the two project timing checks on release 1.3's final layouts (run 038).
+
+==========================  ==========  ==========  ==========  ====================================================
+Check and mode              Setup, SS   Hold, SS    Hold, FF    Worst paths
+==========================  ==========  ==========  ==========  ====================================================
+Fixed insertion, full bin   +21.6 ps    +63.1 ps    -91.4 ps    Command outputs, DFI inputs for hold at SS
+Fixed insertion, reduced    +76.9 ps    +46.1 ps    -248.9 ps   DFI inputs for setup, command outputs for hold
+Flat timing, full bin       +5.1 ps     +26.8 ps    +8.8 ps     DFI inputs for setup
+Flat timing, reduced bin    +6.4 ps     +1.1 ps     -11.1 ps    clk_cfg to clk_bd for setup, DFI inputs for hold
+Flat timing, scan shift     +68.0 ps    +26.8 ps    0.0 ps      DFI inputs on scan_clk for hold at FF
+==========================  ==========  ==========  ==========  ====================================================
+
+Three rows of signoff/pending follow from these figures. Hold at FF against the fixed edge cannot be met on the
+command outputs, because an output that meets setup at SS in the full bin reaches the pin at FF well before the edge
+that the PHY keeps at every corner, and the reduced bin's edge is 270 ps later than the full bin's on the same
+paths. Flat timing's hold at FF on the reduced bin's DFI inputs misses by the trunk's derate, and the same paths keep
+only 5.1 ps of setup at SS in the full bin, so no hold delay can go in. Whether the PHY's edge moves with the corner
+is a question for the PHY's owner. The fourth row is the top's final utilization, 60.17 % against 62 % +- 1, for
+the same reason as release 1.2's.
