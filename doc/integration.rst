@@ -95,35 +95,34 @@ the same PLL with aligned rising edges.
 2.2 Insertion delay and skew
 ----------------------------
 
-The PHY's budget assumes 380 ps from a partition clock pin through its switch to the leaves, and 650 ps for clk_bd from
-the block pin to every leaf. The table gives these figures against the final trees, as the project's clock check of run
-030 measured them on the final layouts at the slow corner.
+The PHY's budget assumes the partition leaves 380 ps after the ck_ch{n} block pin in the full bin, and every clk_bd
+leaf 650 ps after the block pin in the reduced bin, at every corner. Release 1.3's top builds its trees to those
+figures (Tomato-NHE Specification, section 17.2). The table gives them against release 1.3's final trees at the slow
+corner, as the project's clock check of run 038 reads them.
 
 ==========================================  ========  ====================================================
-Item                                        Assumed   Measured (run 030)
+Item                                        Figure    Release 1.3 (run 038)
 ==========================================  ========  ====================================================
-Partition, ck_ch pin to leaves, full bin    380 ps    310.6 to 341.7 ps, mean 317.9 ps
-Partition, clk_bd pin to leaves, reduced    380 ps    308.1 to 339.1 ps, mean 315.3 ps
-Partition skew, either mode                 60 ps     31.1 ps
-ck_ch{n} block pin to partition n pin       none      101.7, 146.1, 154.6 and 84.9 ps for n = 0 to 3
-ck_ch{n} block pin to partition n leaves    380 ps    395.5 to 496.3 ps
-Island n leaves against partition n         60 ps     31.1 to 34.6 ps full bin, 31.0 to 43.9 ps reduced
-clk_bd block pin to the top's leaves        650 ps    442.5 to 457.8 ps, island trees 460.1 to 482.7 ps
-clk_bd block pin to partition pins          270 ps    129.7 to 132.3 ps
-clk_bd block pin to partition leaves        650 ps    437.8 to 471.4 ps
-clk_bd skew across the hierarchy            120 ps    44.9 ps
-clk_cfg leaves against clk_bd leaves        120 ps    20.0 ps (clk_cfg leaves 437.8 to 442.9 ps)
+Partition, pin to leaves, either bin        380 ps    301.0 to 327.4 ps, mean 309.9 to 314.7 ps
+Partition skew, either mode                 60 ps     21.7 ps
+ck_ch{n} block pin to partition n leaves    380 ps    408.4 to 430.4 ps, mean 417.3 to 417.7 ps
+clk_bd block pin to partition leaves        650 ps    638.1 to 670.3 ps, mean 647.0 to 657.5 ps
+clk_bd block pin to the top's leaves        650 ps    627.6 to 677.9 ps, mean 647.1 ps
+clk_bd skew across the hierarchy            120 ps    50.3 ps
+Island n leaves against partition n         60 ps     22.6 to 28.4 ps full bin, 25.0 to 32.2 ps reduced
+clk_cfg leaves against clk_bd leaves        120 ps    50.3 ps (clk_cfg leaves 634.8 to 637.7 ps)
 ==========================================  ========  ====================================================
 
-The partition's own insertion stays inside 380 ps, but the top adds 84.9 to 154.6 ps on the way from the ck_ch{n}
-block pin to the partition pin. Tomato-NHE Interface Specification, section 11 counts the 380 ps from the block pin,
-so the PHY must take the partition registers' edge at 395.5 to 496.3 ps after its own edge at the block pin. clk_bd
-reaches its leaves 167 to 212 ps earlier than the 650 ps assumed. The 270 ps for clk_bd at the partition pins is the
-plan of Tomato-NHE Specification, section 5.3.
+The full bin's leaves stand about 37 ps behind the figure on purpose. The DFI inputs have 212 ps inside the block
+against the command outputs' 347 ps, and the lead gives them part of the outputs' margin. The project's
+fixed-insertion check times every channel port against the PHY's edge at the figure with the real trees, and passes
+setup at SS (+21.6 ps full bin, +76.9 ps reduced bin) and hold at SS (+63.1 ps and +46.1 ps) in run 038. At FF the
+trees run at about 0.55 of their SS insertion, so the command outputs change before a PHY edge that stays at the
+figure, by up to 91.4 ps in the full bin and 248.9 ps in the reduced bin (section 9). Releases 1.0 to 1.2 left the
+partition leaves at 395.5 to 496.3 ps after the ck_ch{n} pin and 437.8 to 471.4 ps after the clk_bd pin (run 030).
 
 Each island is balanced against its partition after the tree is built (Tomato-NHE Specification, section 5.4), so that
-the top's port budgets, which count from the island registers, hold for the partition's registers. Every island lies
-within 34.6 ps of its partition in the full bin and within 43.9 ps in the reduced bin.
+the top's port budgets, which count from the island registers, hold for the partition's registers.
 
 Both sign-offs of run 030 passed their clock checks in every mode. The largest clock slew at TT is 29.6 ps at the top
 and 30.0 ps in the partition, against 60 ps, and the clk_cfg port registers lie within 1.1 ps of their mean.
@@ -418,8 +417,13 @@ the top's 29 of 30 and 16 of 20 in both releases.
 
 The integrator should also note the limits below.
 
-- The partition registers' edge lands 395.5 to 496.3 ps after the ck_ch{n} block pin (run 030), later than the 380 ps
-  that Tomato-NHE Interface Specification, section 11 gives at that pin (section 2.2).
+- Release 1.3 builds the trees to the fixed insertions, with the full bin's leaves 408 to 430 ps after the ck_ch{n}
+  block pin (section 2.2). At FF they arrive at about 0.55 of that, and a PHY that keeps its edge 380 ps or 650 ps
+  after the block pin at every corner sees the command outputs change up to 91.4 ps (full bin) and 248.9 ps (reduced
+  bin) before its edge. Release 1.3 lists both in signoff/pending. Releases 1.0 to 1.2 leave the partition registers'
+  edge 395.5 to 496.3 ps after the ck_ch{n} pin and 437.8 to 471.4 ps after the clk_bd pin.
+- Flat timing of release 1.3 misses hold at FF on the reduced bin's DFI inputs by 11.1 ps, the cost of the clk_bd
+  trunk's derate, and signoff/pending lists it (Tomato-NHE Specification, section 17.4).
 - The GDS holds the SRAM cells empty, so the SRAM layouts must be merged at integration. The kit has no LVS deck, and
   sign-off LVS traced the metal and vias to the cells' pins without extracting devices (run 030).
 - The top's setup margin is +1.1 ps at SS, on the DFI inputs in the full bin, which the island lead of section 2.2
@@ -485,3 +489,30 @@ release 1.1 (sign-off's power check, typical corner, with the SRAM estimates of 
 cells, and its hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which a netlist simulation must model. The
 status of release 1.2 and its figures are in the README and in the records of runs 033, 034 and 036, the last of
 which ran the sign-off of all three releases from one clean checkout.
+
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with LOST and OVERRUN kept across a reset of one domain while no job runs, and with the
+top's clock trees built to the fixed insertions (Tomato-NHE Specification, section 17). The partition is release
+1.2's. What an integrator meets is listed below.
+
+========================  ============================================================================================
+Item                      Release 1.3 against release 1.2
+========================  ============================================================================================
+STATUS                    LOST and OVERRUN survive rst_bd_n alone and rst_cfg_n alone while no job runs, and clear
+                          when START is accepted or rst_cfg_n overlaps rst_bd_n (Tomato-NHE Interface
+                          Specification, section 3.2)
+Other registers and ID    Unchanged
+Pins, outline, grid       Unchanged at both levels, held by each level's frozen table against release 1.0's
+Clocks                    The partition leaves stand 408 to 430 ps after the ck_ch{n} pin and 638 to 670 ps after
+                          the clk_bd pin, every clk_bd and clk_cfg leaf 628 to 678 ps after its pin (section 2.2)
+Views                     ``make handoff`` builds release 1.3's views into build/handoff/nhe_part_r12/ (release 1.2's
+                          partition) and build/handoff/nhe_top_r13/, each file holding the cells nhe_part and
+                          nhe_top
+========================  ============================================================================================
+
+Releases 1.0 to 1.2 build, sign off and hand off from commit bb289dc of the repository, whose ``make signoff`` and
+``make handoff`` take all three (run 036). From release 1.3 on, both take release 1.3 alone, and the earlier releases'
+scripts, patches and configurations stay in the repository for reference.

@@ -12,9 +12,10 @@ In the tables below n is the channel (0 to 3) and k the pseudo-channel (0 or 1).
 ck_ch{n} in the full bin (mode full_bin) and clk_bd in the reduced bin (mode reduced_bin). KEY_LANES, the number of key
 lanes per pseudo-channel, is 4 unless a build sets it to 2 or 3.
 
-This edition describes release 1.1, which adds the ABORT bit of CTRL and reads version 2 in ID. Release 1.0 has no
-ABORT bit: a write of CTRL with bit 1 set acts there as a write with bit 1 clear, and ID reads version 1. Ports, timing
-and every other register are the same in both releases.
+This edition describes release 1.3. Release 1.1 added the ABORT bit of CTRL and reads version 2 in ID, as releases
+1.2 and 1.3 do. Release 1.0 has no ABORT bit: a write of CTRL with bit 1 set acts there as a write with bit 1 clear,
+and ID reads version 1. Releases 1.0 to 1.2 clear LOST and OVERRUN with rst_bd_n while no job runs. Ports and every
+other register are the same in all releases, and section 11 gives the clock arrival that release 1.3's layout has.
 
 
 1 Block Ports
@@ -562,22 +563,26 @@ reset ends has no effect, because no job runs.
 11 Port Timing
 ==============
 
-Port budgets count from the mean clock arrival at the port registers, and the PHY and the base die assume the insertion
-delays below (380 ps from a partition clock pin, 650 ps for clk_bd from the block pin). The external share of each
-period is given in the table below. A minimum input delay of 0 means that the data changes no earlier than the capturing
-edge at the registers.
+The PHY and the base die count each port's budget from the partition leaves at a fixed insertion after the block's
+clock pin, 380 ps after ck_ch{n} in the full bin and 650 ps after clk_bd in the reduced bin, at every corner. The
+external share of each period is given in the table below, with the leaves' arrival after the block's clock pin in
+release 1.3's layout at SS (run 038). A minimum input delay of 0 means that the data changes no earlier than that
+edge.
 
-==========================  ===========  ===========  ==============  ==============  ============================
-Ports                       Mode         Period (ps)  Input delay     Output delay    Clock at the registers
-==========================  ===========  ===========  ==============  ==============  ============================
-dfi{n}_*                    full_bin     666.7        0 to 435 ps     none            ck_ch{n} pin + 380 ps
-dfi{n}_*                    reduced_bin  1,000        0 to 650 ps     none            clk_bd pin + 650 ps
-cmd{n}_*                    full_bin     666.7        0 to 300 ps     0 to 300 ps     ck_ch{n} pin + 380 ps
-cmd{n}_*                    reduced_bin  1,000        0 to 450 ps     0 to 450 ps     clk_bd pin + 650 ps
-cfg_*                       both         2,000        0 to 800 ps     0 to 800 ps     clk_cfg, balanced with clk_bd
-==========================  ===========  ===========  ==============  ==============  ============================
+==========================  ===========  ===========  ==============  ==============  ===============================
+Ports                       Mode         Period (ps)  Input delay     Output delay    Leaves after the clock pin
+==========================  ===========  ===========  ==============  ==============  ===============================
+dfi{n}_*                    full_bin     666.7        0 to 435 ps     none            ck_ch{n} + 408 to 430 ps
+dfi{n}_*                    reduced_bin  1,000        0 to 650 ps     none            clk_bd + 638 to 670 ps
+cmd{n}_*                    full_bin     666.7        0 to 300 ps     0 to 300 ps     ck_ch{n} + 408 to 430 ps
+cmd{n}_*                    reduced_bin  1,000        0 to 450 ps     0 to 450 ps     clk_bd + 638 to 670 ps
+cfg_*                       both         2,000        0 to 800 ps     0 to 800 ps     clk_cfg + 635 to 638 ps
+==========================  ===========  ===========  ==============  ==============  ===============================
 
-Inputs are driven as by a BUFx4_ASAP7_75t_R, and every output drives 4 fF.
+At FF the leaves arrive at about 0.55 of these figures, 214 to 237 ps after ck_ch{n} and 326 to 372 ps after clk_bd,
+so a PHY that keeps its edge at the fixed insertion at every corner sees the command outputs change up to 91 ps (full
+bin) and 249 ps (reduced bin) before its edge. Inputs are driven as by a BUFx4_ASAP7_75t_R, and every output drives
+4 fF.
 
 
 12 Latency and Throughput

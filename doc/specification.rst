@@ -782,13 +782,15 @@ spill_stall        Hot bins with cmd_ready held low 0 to 20 cycles and long enou
                    openings at entries 2 and 3 and at entries 13 to 15
 resets             Each reset alone and together at its minimum length, in mid-traffic, from a random start state,
                    with its start swept across the cycles of a merge and a write-back transfer, after odd and even job
-                   counts, and an access in the first cycle after each reset ends
+                   counts, and an access in the first cycle after each reset ends. From release 1.3, at four lanes,
+                   a job that sets LOST, then each reset alone while idle, START and every reset together
+                   (section 17.1)
 axi_errors         Every SLVERR case, writes to job registers in mid-job, rst_cfg_n in mid-job in each bin
 abort              Each reset in each job phase, with partition 1 holding spills behind a slow cmd_ready. Checks the
                    abort bounds, no command after ABORTED, and an exact next job
 keycount           Key counts around a beat boundary (1,021 to 1,024, 3, 1 and 0) with known keys after the column
 lanes              A paced stream is exact, an unpaced one sets OVERRUN below four lanes with every bin at most its true
-                   value
+                   value. From release 1.3, below four lanes, the same resets after the unpaced job (section 17.1)
 spill_pairs        A spill held in the command port by a low cmd_ready, then bin 0 opening the queue's head entry while
                    bank 1 or bank 3 offers it before it leaves, so that one add of two units goes out per pseudo-channel,
                    and on odd pseudo-channels of channels 0 and 2 bank 3 opening the entry that bank 0 joins a beat later
