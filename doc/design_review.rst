@@ -349,3 +349,60 @@ The reviewer also found that the queue gate's opened and lost_event terms add no
 that drop them cannot be killed, and that the least setup margin of a new enable is merge_ren into the bank read gates
 (43.0 ps after the clock tree, on placement parasitics). The top's layout, the netlists' scan shift and equivalence
 and the power figures were not part of the review.
+
+
+7 Review of Release 1.3
+=======================
+
+Release 1.3 keeps LOST and OVERRUN across a reset of one domain while no job runs, and builds the top's clock trees to
+the fixed insertions (specification, section 17). The status patch, the tree steps and the reworked fixed-insertion
+check were given to one reviewer who had no part in them, with the requirements and the project's documents, to work
+concrete cases through them: every order and overlap of rst_cfg_n, rst_bd_n and rst_ch{n}_n around a job's end and
+around START, the window between START's acceptance and the clk_bd domain's clear, bits set in the last cycles before
+DONE, scan shift, the clock budgets of the trial layouts of run 037, and ways in which the check could pass a layout
+that misses the PHY's budget. The reviewer ran the patched bench (23 of 23 runs) and a run of its own that traced two
+resets in a row. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - The fixed-insertion check keeps the PHY's edge at 380 ps and 650 ps at FF, where the trees run at about 0.53 to 0.55 of their SS insertion. An output that just meets setup at SS in the full bin reaches the pin at FF about 2 ps after the full bin's edge and 38 ps before the reduced bin's, so no layout passes hold at FF in the reduced bin, and the check cannot fail a DFI input on hold at FF.
+     - serious
+     - The check stays as the figures state them. Both misses are listed in signoff/pending with their figures and cause, the specification (sections 9.6 and 17.4) and the integration notes state them, and whether the PHY's edge moves with the corner is left to the PHY's owner.
+     - Run 038: -91.4 ps and -248.9 ps on the command outputs.
+   * - S2
+     - The full bin's trees are built 30 ps past 380 ps, and no verdict judges the insertion itself. The lead moves setup margin from the command outputs to the DFI inputs.
+     - serious
+     - The lead is kept with its reason (specification, section 17.2). The check judges the port paths against the PHY's edge, which is the budget that the figure serves, and states the leaves' arrival in every session. The interface specification, section 11 gives the layout's arrival (408 to 430 ps) in place of the figure.
+     - Run 038: the fixed check passes setup and hold at SS in both bins with the lead.
+   * - S3
+     - Two idle resets in a row clear LOST and OVERRUN: rst_bd_n released and rst_cfg_n asserted 1 to 3 ns later, before the release has passed the clk_cfg synchronizer, reads as both domains in reset (STATUS 0x0FFF_0002 to 0x0F00_0000 at two lanes). rst_bd_n with rst_cfg_n, every channel reset high, clears them too.
+     - minor
+     - The clk_cfg domain cannot tell these cases from the power-up reset. The interface specification, section 3.2 and the specification, section 17.1 state that LOST and OVERRUN clear when rst_cfg_n overlaps rst_bd_n, rst_bd_n counting as asserted until 6 clk_bd cycles after its release.
+     - The reviewer's trace only. The bench does not run overlapping resets after a job that set the fields, and the reference model does not predict them.
+   * - S4
+     - At four lanes the bench checks every reset together only after the fields are already clear, so the clear of LOST by every reset together is not seen.
+     - minor
+     - None: the LOST job takes some 123,000 cycles, and a second one would add about 17 s to the resets run. The same clear is seen on OVERRUN at two and three lanes, and START's clear of LOST at four lanes.
+     - Listed in the README.
+   * - S5
+     - The specification's section 9.6 described the former check, which clocked the partition registers exactly at the figure.
+     - minor
+     - Sections 5.3, 9.6 and 17 describe release 1.3's trees and check.
+     - Document review.
+
+The reviewer found the following sound: each reset alone while idle keeps both fields; START's clear reaches the
+clk_cfg copy at its accepting edge and the clk_bd fields one clk_bd edge later, which no handshake can hold off; a
+bit set just before DONE reaches the copy several cycles before DONE; the power-up clear; scan shift followed by a
+job; the clk_bd skew, island match and clk_cfg balance of the trial layouts at SS, with clk_cfg 72 ps from clk_bd at
+FF because its chain is RVT and balanced at SS; scan timing, since the trunk stands ahead of the test muxes; and the
+check's coverage of all 1,352 channel ports. Not reviewed: the layout of release 1.3's own netlist, gate-level and
+four-state runs, mutants, equivalence, the scan stitching of the 16 new registers and the pulse widths through the
+delay chains, which sign-off and the project checks of run 038 cover where they can.
