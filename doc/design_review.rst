@@ -360,8 +360,8 @@ check were given to one reviewer who had no part in them, with the requirements 
 concrete cases through them: every order and overlap of rst_cfg_n, rst_bd_n and rst_ch{n}_n around a job's end and
 around START, the window between START's acceptance and the clk_bd domain's clear, bits set in the last cycles before
 DONE, scan shift, the clock budgets of the trial layouts of run 037, and ways in which the check could pass a layout
-that misses the PHY's budget. The reviewer ran the patched bench (23 of 23 runs) and a run of its own that traced two
-resets in a row. The findings are below.
+that misses the PHY's budget. The reviewer ran the patched bench (23 of 23 runs, with the case still a run of its own before it
+moved into the resets and lanes runs) and a run of its own that traced two resets in a row. The findings are below.
 
 .. list-table::
    :header-rows: 1
