@@ -14,6 +14,7 @@ threads=${THREADS:-4}
 seed=${SEED:-1}
 part_netlist=${PART_NETLIST:-build/nhe_part/final/nhe_part.v}
 top_netlist=${TOP_NETLIST:-build/nhe_top/final/nhe_top.v}
+rtl_dir=${RTL_DIR:-rtl}
 
 fail() {
   echo "XCHECK FAIL: $*"
@@ -41,10 +42,10 @@ fi
   case "$view" in
     rtl)
       echo "+libext+.sv"
-      echo "-y rtl"
+      echo "-y $rtl_dir"
       echo "-y macros"
       echo "-y tb/cells"
-      echo "rtl/nhe_pkg.sv"
+      echo "$rtl_dir/nhe_pkg.sv"
       ;;
     netlist)
       echo "$build/cells.v"
