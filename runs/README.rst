@@ -70,8 +70,12 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 034  nhe_part  release 1.2, whole sign-off     +5.1       0            +6.7        none             0      n/a
 034  nhe_top   release 1.2, whole sign-off     +9.3       0            +11.3       none             0      n/a
 035  nhe_top   release 1.1 bench, mutants      n/a        n/a          n/a         n/a              n/a    n/a
-036  nhe_part  three releases, sign-off       +5.1       0            +6.7        none             0      n/a
-036  nhe_top   three releases, sign-off       +9.3       0            +11.3       none             0      n/a
+036  nhe_part  three releases, sign-off        +5.1       0            +6.7        none             0      n/a
+036  nhe_top   three releases, sign-off        +9.3       0            +11.3       none             0      n/a
+037  nhe_top   trees at the figures, trial     +1.7       0            +1.6        none             0      n/a
+037  nhe_top   trees with 30 ps lead, trial    +3.8       0            -7.6        none             0      n/a
+038  nhe_part  release 1.3, whole sign-off     +5.1       0            +6.7        none             0      n/a
+038  nhe_top   release 1.3, whole sign-off     +3.9       0            +9.3        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -164,3 +168,8 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``036_make_signoff_three_releases.rst``: make signoff of releases 1.0,
   1.1 and 1.2 from a clean checkout, release 1.2's release bars and make
   handoff, with the time of each step.
+- ``037_fixed_insertion_trees.rst``: the fixed-insertion check against the
+  PHY's edge with real trees, failing on release 1.2's layouts, and two
+  trials of release 1.3's clock trees on release 1.2's netlist.
+- ``038_release_1_3.rst``: release 1.3's status case, its top built and
+  both levels signed off, the project checks and the open rows.
