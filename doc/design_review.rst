@@ -385,7 +385,7 @@ moved into the resets and lanes runs) and a run of its own that traced two reset
    * - S3
      - Two idle resets in a row clear LOST and OVERRUN: rst_bd_n released and rst_cfg_n asserted 1 to 3 ns later, before the release has passed the clk_cfg synchronizer, reads as both domains in reset (STATUS 0x0FFF_0002 to 0x0F00_0000 at two lanes). rst_bd_n with rst_cfg_n, every channel reset high, clears them too.
      - minor
-     - The clk_cfg domain cannot tell these cases from the power-up reset. The interface specification, section 3.2 and the specification, section 17.1 state that LOST and OVERRUN clear when rst_cfg_n overlaps rst_bd_n, rst_bd_n counting as asserted until 6 clk_bd cycles after its release.
+     - The clk_cfg domain cannot tell these cases from the power-up reset. The interface specification, section 3.2 states that LOST and OVERRUN clear when rst_cfg_n overlaps rst_bd_n, and may clear when rst_cfg_n is asserted within 6 clk_bd cycles after the release of rst_bd_n.
      - The reviewer's trace only. The bench does not run overlapping resets after a job that set the fields, and the reference model does not predict them.
    * - S4
      - At four lanes the bench checks every reset together only after the fields are already clear, so the clear of LOST by every reset together is not seen.

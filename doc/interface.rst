@@ -204,9 +204,10 @@ Bits    Field         Access  Reset  Meaning
 
 READY falls as the partitions leave the job, reads 0 by the time DONE is set, and is 0 while no job runs. LOST and
 OVERRUN are cleared when START is accepted, may rise during the job and are final when DONE is set. They are also
-cleared when rst_cfg_n and rst_bd_n overlap, rst_bd_n counting as asserted until 6 clk_bd cycles after its release,
-because the clk_cfg domain then cannot tell the two resets from the power-up reset. After all resets have ended and no
-switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after the power-up reset.
+cleared when rst_cfg_n and rst_bd_n overlap, and may be cleared when rst_cfg_n is asserted within 6 clk_bd cycles
+after the release of rst_bd_n, because the clk_cfg domain then cannot tell the two resets from the power-up reset.
+After all resets have ended and no switch is moving, SWITCH_DONE reads 4'hF, so STATUS reads 0x0F00_0000 after the
+power-up reset.
 
 3.3 Access responses
 --------------------
@@ -499,9 +500,9 @@ ABORT. The outcome is as below.
 
 An abort by rst_bd_n resets every partition, so no acknowledge is awaited and ABORTED and DONE follow its release.
 The job ends without DONE and ABORTED if rst_cfg_n and rst_bd_n overlap during it, or if rst_cfg_n is asserted after
-the release of rst_bd_n but before the abort's DONE. Here rst_cfg_n counts as asserted until 6 clk_bd cycles after its
-release (its synchronizer and one clk_cfg cycle). BUSY then reads 0 once rst_cfg_n is released and rst_bd_n has been
-asserted, because no register that survives both resets records the job.
+the release of rst_bd_n but before the abort's DONE. BUSY then reads 0 once rst_cfg_n is released and rst_bd_n has
+been asserted, because no register that survives both resets records the job. If rst_bd_n is asserted within 6 clk_bd
+cycles after the release of rst_cfg_n, the job may end either way.
 
 An ABORT resets nothing, so the switches keep the job's select and the next job with the same BIN_SEL needs no move.
 An ABORT before READY while the switches move lets them finish, and ck_ch{n} must then run until DONE is set and

@@ -1113,10 +1113,10 @@ rst_ch{n}_n alone                                        Kept
 rst_cfg_n overlapping rst_bd_n, or every reset           Cleared, as at power-up
 =======================================================  =======================================================
 
-rst_bd_n counts as asserted here until 6 clk_bd cycles after its release, the time its release takes through the
-clk_cfg synchronizer. A job that rst_bd_n aborts reports the LOST and OVERRUN bits seen before the reset, where
-releases 1.0 to 1.2 report none. The bench has twelve runs at most, so the case ends two existing runs. The resets run with four
-lanes ends with a job in which channel 0's sequencer holds cmd_ready low while pseudo-channel 0 streams 13 bins of
+rst_cfg_n asserted soon after the release of rst_bd_n may clear them or keep them (Tomato-NHE Interface
+Specification, section 3.2). A job that rst_bd_n aborts reports the LOST and OVERRUN bits seen before the reset, where
+releases 1.0 to 1.2 report none. The bench has twelve runs at most, so the case ends two existing runs. The resets run
+with four lanes ends with a job in which channel 0's sequencer holds cmd_ready low while pseudo-channel 0 streams 13 bins of
 8,192 beats and a 14th of 16,392, which sets LOST bit 0 alone. The lanes run with two and three lanes ends with an
 unpaced job that sets every OVERRUN bit. Each then applies rst_bd_n, rst_cfg_n and a channel reset alone, START, and
 every reset together, and compares STATUS with the reference model before and after each. Without the RTL change both
