@@ -80,3 +80,62 @@ flat-timing-r13: $(call flat_results,nhe_top_r13) checks/flat_timing_check.py
 
 fixed-insertion-r13: $(call fixed_results,nhe_top_r13) checks/flat_timing_check.py
 	python3 checks/flat_timing_check.py $(call fixed_results,nhe_top_r13)
+
+# ------------------------------------------------------------------------------
+# DFI port tables of release 1.3's clock-offset stage
+# ------------------------------------------------------------------------------
+# Flat timing and the fixed-insertion check run on the stage's netlist and
+# parasitics, and the top's own timing on its database, each writing the
+# worst slack from every DFI port for the stage that sizes their paths.
+R13_PORT_DIR    := build/nhe_top_r13/ports
+R13_PORT_TABLES := $(R13_PORT_DIR)/flat_reduced_bin_FF_hold.ports $(R13_PORT_DIR)/flat_full_bin_SS_setup.ports \
+                   $(R13_PORT_DIR)/fixed_full_bin_SS_setup.ports $(R13_PORT_DIR)/top_full_bin_SS_setup.ports
+
+# $(1) flat or fixed, $(2) mode, $(3) corner, $(4) side
+define port_table_rule
+$(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).ports: build/nhe_top_r13/eco_clocks.odb $(FLAT_INPUTS_nhe_top_r13) \
+                                         constraints/nhe_top_flat_$(2).sdc constraints/nhe_top_$(2).sdc
+	@mkdir -p $(R13_PORT_DIR)
+	FLAT_TOP_STAGE=eco_clocks FLAT_PORT_TABLE=$$@.tmp FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SIDE=$(4) \
+	    FLAT_DIR=$(R13_PORT_DIR) FLAT_THREADS=$(FLAT_THREADS) \
+	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).log flow/nhe_top_r13/flat_timing.tcl \
+	    > $(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).out 2>&1 || { tail -30 $(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).out; exit 1; }
+	@test -s $$@.tmp || { echo "port table: the session wrote no $$@"; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(eval $(call port_table_rule,flat,reduced_bin,FF,hold))
+$(eval $(call port_table_rule,flat,full_bin,SS,setup))
+$(eval $(call port_table_rule,fixed,full_bin,SS,setup))
+
+$(R13_PORT_DIR)/top_full_bin_SS_setup.ports: build/nhe_top_r13/eco_clocks.odb flow/nhe_top_r13/port_slack.tcl \
+                                           flow/nhe_top_r13/settings.tcl constraints/nhe_top_full_bin.sdc
+	@mkdir -p $(R13_PORT_DIR)
+	PORT_STAGE=eco_clocks PORT_MODE=full_bin PORT_CORNER=SS PORT_SIDE=setup PORT_THREADS=$(FLAT_THREADS) PORT_TABLE=$@.tmp \
+	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(R13_PORT_DIR)/top_full_bin_SS_setup.log flow/nhe_top_r13/port_slack.tcl \
+	    > $(R13_PORT_DIR)/top_full_bin_SS_setup.out 2>&1 || { tail -30 $(R13_PORT_DIR)/top_full_bin_SS_setup.out; exit 1; }
+	@test -s $@.tmp || { echo "port table: the session wrote no $@"; exit 1; }
+	mv $@.tmp $@
+
+# Flat timing and the fixed-insertion check on the sized stage, for the run
+# record. The trial misses its aim, so the figures are printed, not judged.
+R13_TRIAL_DIR := build/nhe_top_r13/trial
+
+# $(1) flat or fixed, $(2) mode, $(3) corner and side
+define trial_rule
+$(R13_TRIAL_DIR)/$(1)_$(2)_$(3).txt: build/nhe_top_r13/eco_ports.odb $(FLAT_INPUTS_nhe_top_r13) \
+                                     constraints/nhe_top_flat_$(2).sdc constraints/nhe_top_$(2).sdc
+	@mkdir -p $(R13_TRIAL_DIR)
+	FLAT_TOP_STAGE=eco_ports FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(word 1,$(subst _, ,$(3))) \
+	    FLAT_SIDE=$(word 2,$(subst _, ,$(3))) FLAT_DIR=$(R13_TRIAL_DIR) FLAT_THREADS=$(FLAT_THREADS) \
+	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).log flow/nhe_top_r13/flat_timing.tcl \
+	    > $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).out 2>&1 || { tail -30 $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).out; exit 1; }
+	@test -f $$@ || { echo "flat timing: the session wrote no $$@"; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call trial_rule,flat,$(mode),$(session)))))
+$(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call trial_rule,fixed,$(mode),$(session)))))
+
+.PHONY: flat-hold-trial-r13
+flat-hold-trial-r13: $(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(R13_TRIAL_DIR)/flat_$(mode)_$(session).txt)) \
+                     $(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(R13_TRIAL_DIR)/fixed_$(mode)_$(session).txt))
+	@grep -H -E '_(wns_ps|violating_endpoints) ' $^
+	@grep -E '^eco(:| ports:)' build/nhe_top_r13/logs/eco_ports.out
