@@ -423,7 +423,7 @@ $(eval $(call synth_rule,nhe_top_r13,$(R13_TOP),$(TOP_SDC),$(TOP_THREADS),blackb
 
 # Layout. Each stage also depends on the settings that release 1.3's take
 # on, and on the released stage script that its own stage sources.
-$(foreach stage,$(TOP_STAGES) views clock_report flat_timing ir_check,\
+$(foreach stage,$(TOP_STAGES) eco_clocks eco_ports views clock_report flat_timing ir_check,\
     $(eval nhe_top_r13_$(stage)_INPUTS += flow/nhe_top_r12/settings.tcl flow/nhe_top/settings.tcl \
         $(if $(shell grep -s 'source flow/nhe_top/$(stage).tcl' flow/nhe_top_r13/$(stage).tcl),flow/nhe_top/$(stage).tcl)))
 nhe_top_r13_6_pins_INPUTS += build/nhe_top/6_pins.odb
@@ -437,6 +437,15 @@ $(eval $(call signoff_spef_rule,nhe_top_r13))
 nhe_top_r13_eco_INPUTS += build/nhe_top_r13/16_fill.spef
 
 $(call level_stages,nhe_top_r13,$(TOP_STAGES))
+
+# Trial of flat hold at FF in the reduced bin: the reduced bin's clocks are
+# offset and the DFI inputs sized on the routed top, and flat timing then
+# runs on that stage. The trial stages branch off the hold and slew repair
+# and feed no release file (run 039).
+nhe_top_r13_eco_clocks_INPUTS += build/nhe_part_r12/reports/clock_17_final_reduced_bin.rpt
+nhe_top_r13_eco_ports_INPUTS += $(R13_PORT_TABLES)
+$(eval $(call stage_rule,nhe_top_r13,eco_clocks,eco))
+$(eval $(call stage_rule,nhe_top_r13,eco_ports,eco_clocks))
 
 $(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_top_r13,$(stage),$(mode)))))
 

@@ -188,6 +188,20 @@ if {$flat_check eq "fixed"} {
 }
 
 # ------------------------------------------------------------------------------
+# Port table
+# ------------------------------------------------------------------------------
+# With FLAT_PORT_TABLE set, the worst slack from each of the level's table
+# ports, for a later stage that sizes their paths.
+if {[info exists ::env(FLAT_PORT_TABLE)]} {
+    set out [open $::env(FLAT_PORT_TABLE) w]
+    foreach path [find_timing_paths -from [get_ports $port_table_ports] -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        puts $out [format "%s %.1f" [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+    close $out
+}
+
+# ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
 set out [open $figures_file w]

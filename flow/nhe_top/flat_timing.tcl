@@ -14,8 +14,15 @@ set_thread_count $::env(FLAT_THREADS)
 # ------------------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
-set top_netlist  $build_dir/final/$level.v
-set top_spef     $build_dir/final/$level.spef
+# A stage named in FLAT_TOP_STAGE stands in for the final top, so that a
+# later stage can be sized from its timing.
+if {[info exists ::env(FLAT_TOP_STAGE)]} {
+    set top_netlist $build_dir/$::env(FLAT_TOP_STAGE).v
+    set top_spef    $build_dir/$::env(FLAT_TOP_STAGE).spef
+} else {
+    set top_netlist $build_dir/final/$level.v
+    set top_spef    $build_dir/final/$level.spef
+}
 set part_netlist $part_dir/final/$part_master.v
 set part_spef    $part_dir/final/$part_master.spef
 set flat_sdc     constraints/${level}_flat_$flat_mode.sdc
@@ -41,5 +48,6 @@ set fixed_hold_uncertainty 8.0
 set fixed_dfi_inputs       {dfi%d_*}
 set fixed_cmd_inputs       {cmd%d_ready}
 set fixed_outputs          {cmd%d_valid cmd%d_write cmd%d_addr* cmd%d_data*}
+set port_table_ports       {dfi*}
 
 source flow/common/flat_timing.tcl

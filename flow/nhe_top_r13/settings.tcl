@@ -38,3 +38,28 @@ set trunk_steps          16
 # than without the trunk.
 set island_balance_steps 16
 set cfg_balance_steps    48
+
+# ------------------------------------------------------------------------------
+# Trial of flat hold at FF in the reduced bin
+# ------------------------------------------------------------------------------
+# The trial stages, which feed no release file, put the top's own clk_bd
+# leaves, the islands in the reduced bin and clk_cfg this much later, and
+# bring partitions 2 and 3 this far past partition 1, whose DFI inputs keep
+# the least room for hold delay. Partitions 0 and 1 keep their routed trees.
+# A shift past some 22 ps breaks the flow's hold on the command outputs of
+# partition 0 (run 039).
+set eco_top_shift            22.0
+set eco_reference_partition  1
+set eco_partition_leads      [dict create 2 5.0 3 5.0]
+set eco_clock_buffer         BUFx4f_ASAP7_75t_SL
+set eco_clock_trim_cells     $island_trim_cells
+set eco_clock_window         7.0
+set eco_clock_steps          6
+
+# DFI inputs are sized to this much flat hold at FF in the reduced bin, and
+# keep this much of each full-bin setup figure.
+set eco_port_hold_aim        1.0
+set eco_port_setup_keep      1.0
+set eco_port_swap_cells      {BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+                              BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set eco_port_delay_cells     {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
