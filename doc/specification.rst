@@ -1183,8 +1183,11 @@ Flat timing, scan shift     +68.0 ps    +26.8 ps    0.0 ps      DFI inputs on sc
 
 Three rows of signoff/pending follow from these figures. Hold at FF against the fixed edge cannot be met on the
 command outputs, because an output that meets setup at SS in the full bin reaches the pin at FF well before the edge
-that the PHY keeps at every corner, and the reduced bin's edge is 270 ps later than the full bin's on the same
-paths. Flat timing's hold at FF on the reduced bin's DFI inputs misses by the trunk's derate, and the same paths keep
-only 5.1 ps of setup at SS in the full bin, so no hold delay can go in. Whether the PHY's edge moves with the corner
-is a question for the PHY's owner. The fourth row is the top's final utilization, 60.17 % against 62 % +- 1, for
-the same reason as release 1.2's.
+that the PHY keeps at every corner, and the reduced bin's edge is 270 ps later than the full bin's on the same paths.
+Whether the PHY's edge moves with the corner is a question for the PHY's owner. Flat timing's hold at FF on the
+reduced bin's DFI inputs misses by the trunk's derate. Delay at the top costs about twice as much full-bin setup at SS
+as it gains hold at FF, where the same paths keep 5.1 ps and up, and the top's own registers and islands, 15 % of the
+clk_bd registers, move the flat reference by 15 % of their shift while the command outputs' hold at the top takes the
+whole shift. Trials of both on the routed top reached -2.2 ps at best, and then missed full-bin setup and the command
+outputs' hold (run 039). The fourth row is the top's final utilization, 60.17 % against 62 % +- 1, for the same reason
+as release 1.2's.

@@ -76,6 +76,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 037  nhe_top   trees with 30 ps lead, trial    +3.8       0            -7.6        none             0      n/a
 038  nhe_part  release 1.3, whole sign-off     +5.1       0            +6.7        none             0      n/a
 038  nhe_top   release 1.3, whole sign-off     +3.9       0            +9.3        none             0      n/a
+039  nhe_top   flat hold trial A, clocks       -6.7       n/a          -12.2       none             0      n/a
+039  nhe_top   flat hold trial B, sizing       +0.2       0            -2.6        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -173,3 +175,6 @@ netlist, and only the pairs within runs 005 and 006 share one.
   trials of release 1.3's clock trees on release 1.2's netlist.
 - ``038_release_1_3.rst``: release 1.3's status case, its top built and
   both levels signed off, the project checks and the open rows.
+- ``039_flat_hold_reduced_bin.rst``: flat hold at FF in the reduced bin,
+  its cause, and trials of clock offsets and DFI input delay on release
+  1.3's routed top, none of which meets it.
