@@ -57,18 +57,18 @@ than twice their shortfall. The other lever is the reference. The top's own regi
 clk_bd registers, move it by 0.149 ps for each ps that they go later at FF, and a partition that goes later gains the
 others 0.21 ps for each ps that it loses itself. The top's clk_bd leaves cannot go far: the reduced bin's command
 outputs count from the top's own clk_bd registers, and the flow's constraints keep 11.9 to 16.1 ps of hold at FF
-there, since the register that they take as reference sits 13.5 ps later at FF than the one that the mode's
-constraints take. Each ps of shift at SS takes some 0.55 ps of that hold.
+there, since the register that they take as reference sits 13.5 ps later at FF than the one that the reduced
+bin's own constraints take in a session of the layout tool. Each ps of shift at SS takes some 0.55 ps of that hold.
 
 3. Trials
 =========
 
 The trial stages start from the hold and slew repair of release 1.3's flow and feed no release file. The first moves
-the top's own clk_bd leaves, the islands in the reduced bin and clk_cfg later by a set shift, measured on sign-off's
-extraction at SS, and brings partitions 2 and 3 5 ps past partition 1, which keeps its tree with partition 0. Flat
-timing, the fixed-insertion check and the top's own timing then write each DFI input's slack, and the second stage
-gives each input that is short of 1 ps of flat hold the weaker port buffer or delay cell that meets it within its
-setup room less 1 ps, or the one that comes nearest. ``make flat-hold-trial-r13`` builds both and runs every flat
+the top's own clk_bd leaves, the islands in the reduced bin and clk_cfg later by a set shift, measured on the
+extracted routed wires at SS, and brings partitions 2 and 3 5 ps past partition 1, which keeps its tree with partition
+0. Flat timing, the fixed-insertion check and the top's own timing then write each DFI input's slack, and the second
+stage gives each input that is short of 1 ps of flat hold the weaker port buffer or delay cell that meets it within
+its setup room less 1 ps, or the one that comes nearest. ``make flat-hold-trial-r13`` builds both and runs every flat
 and fixed session on the result.
 
 =================================  ===================  ===================  ===================

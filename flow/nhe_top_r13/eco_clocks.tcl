@@ -20,7 +20,7 @@ set_extraction_rules_file $kit_dir/rcx_patterns.rules
 # clk_bd leaves. Partitions with a lead then go that far past the reference
 # partition: a later partition gains the others hold through the mean and
 # gives up its own. Delay buffers go in ahead of the loads, measured on
-# sign-off's extraction at SS, and are trimmed once routed.
+# the extracted routed wires at SS, and are trimmed once routed.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
