@@ -105,9 +105,9 @@ read -2.2 ps of hold and -0.6 ps of setup, so no layout was built from it.
 Flat hold at FF in the reduced bin stays listed at -11.1 ps on release 1.3's layout, which is unchanged. The DFI
 input paths cannot carry the hold that the trunk's spread takes, because the partition's part of each path, 50 ps
 at FF and 115 ps at SS, leaves the top too little full-bin setup for delay, and the only clock lever at the top
-moves the reference by 15 % of its own shift while it takes the command outputs' hold at FF one for one. What is
-left is on the partition's side, DFI input paths that keep more setup at SS for the same delay at FF, which a change
-of the top alone cannot make.
+moves the reference by 15 % of its own shift while it takes the command outputs' hold at FF one for one. Meeting it
+needs DFI input paths in the partition that keep more setup at SS for the same delay at FF, or a shorter clk_bd
+trunk, which the fixed insertion rules out. Neither is a change of the top, and neither was tried.
 
 The table reader of the sizing stage stopped on a table that the session's figures file had overwritten ("unparsed
 line ... check flat"), and the tables now have a name of their own.
