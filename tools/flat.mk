@@ -20,7 +20,7 @@ FLAT_INPUTS_nhe_top_r12 := build/nhe_top_r12/17_final.odb build/nhe_part_r12/17_
                            flow/nhe_top_r12/settings.tcl flow/nhe_top/flat_timing.tcl flow/nhe_top/settings.tcl \
                            flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl tools/flat.mk
 FLAT_DIR_nhe_top_r13    := build/nhe_top_r13/flat
-FLAT_INPUTS_nhe_top_r13 := build/nhe_top_r13/17_final.odb build/nhe_part_r12/17_final.odb flow/nhe_top_r13/flat_timing.tcl \
+FLAT_INPUTS_nhe_top_r13 := build/nhe_top_r13/17_final.odb build/nhe_part_r13/17_final.odb flow/nhe_top_r13/flat_timing.tcl \
                            flow/nhe_top_r13/settings.tcl flow/nhe_top_r12/settings.tcl flow/nhe_top/flat_timing.tcl \
                            flow/nhe_top/settings.tcl flow/kit.tcl flow/common/flat_timing.tcl flow/common/fixed_insertion.tcl \
                            tools/flat.mk
@@ -86,7 +86,8 @@ fixed-insertion-r13: $(call fixed_results,nhe_top_r13) checks/flat_timing_check.
 # ------------------------------------------------------------------------------
 # Flat timing and the fixed-insertion check run on the stage's netlist and
 # parasitics, and the top's own timing on its database, each writing the
-# worst slack from every DFI port for the stage that sizes their paths.
+# worst slack from every DFI port for the port stage, which sizes their
+# paths ahead of the ECO.
 R13_PORT_DIR    := build/nhe_top_r13/ports
 R13_PORT_TABLES := $(R13_PORT_DIR)/flat_reduced_bin_FF_hold.ports $(R13_PORT_DIR)/flat_full_bin_SS_setup.ports \
                    $(R13_PORT_DIR)/fixed_full_bin_SS_setup.ports $(R13_PORT_DIR)/top_full_bin_SS_setup.ports
@@ -115,27 +116,3 @@ $(R13_PORT_DIR)/top_full_bin_SS_setup.ports: build/nhe_top_r13/eco_clocks.odb fl
 	    > $(R13_PORT_DIR)/top_full_bin_SS_setup.out 2>&1 || { tail -30 $(R13_PORT_DIR)/top_full_bin_SS_setup.out; exit 1; }
 	@test -s $@.tmp || { echo "port table: the session wrote no $@"; exit 1; }
 	mv $@.tmp $@
-
-# Flat timing and the fixed-insertion check on the sized stage, for the run
-# record. The trial misses its aim, so the figures are printed, not judged.
-R13_TRIAL_DIR := build/nhe_top_r13/trial
-
-# $(1) flat or fixed, $(2) mode, $(3) corner and side
-define trial_rule
-$(R13_TRIAL_DIR)/$(1)_$(2)_$(3).txt: build/nhe_top_r13/eco_ports.odb $(FLAT_INPUTS_nhe_top_r13) \
-                                     constraints/nhe_top_flat_$(2).sdc constraints/nhe_top_$(2).sdc
-	@mkdir -p $(R13_TRIAL_DIR)
-	FLAT_TOP_STAGE=eco_ports FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(word 1,$(subst _, ,$(3))) \
-	    FLAT_SIDE=$(word 2,$(subst _, ,$(3))) FLAT_DIR=$(R13_TRIAL_DIR) FLAT_THREADS=$(FLAT_THREADS) \
-	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).log flow/nhe_top_r13/flat_timing.tcl \
-	    > $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).out 2>&1 || { tail -30 $(R13_TRIAL_DIR)/$(1)_$(2)_$(3).out; exit 1; }
-	@test -f $$@ || { echo "flat timing: the session wrote no $$@"; exit 1; }
-endef
-$(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call trial_rule,flat,$(mode),$(session)))))
-$(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(eval $(call trial_rule,fixed,$(mode),$(session)))))
-
-.PHONY: flat-hold-trial-r13
-flat-hold-trial-r13: $(foreach mode,$(FLAT_MODES),$(foreach session,$(FLAT_SESSIONS),$(R13_TRIAL_DIR)/flat_$(mode)_$(session).txt)) \
-                     $(foreach mode,$(FIXED_MODES),$(foreach session,$(FLAT_SESSIONS),$(R13_TRIAL_DIR)/fixed_$(mode)_$(session).txt))
-	@grep -H -E '_(wns_ps|violating_endpoints) ' $^
-	@grep -E '^eco(:| ports:)' build/nhe_top_r13/logs/eco_ports.out

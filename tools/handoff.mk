@@ -5,9 +5,9 @@
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-# Release 1.3's levels: release 1.2's partition and release 1.3's top. The
-# earlier releases' views are built at the commit that the README names.
-HANDOFF_LEVELS  := nhe_part_r12 nhe_top_r13
+# Release 1.3's levels. The earlier releases' views are built at the
+# commit that the README names.
+HANDOFF_LEVELS  := nhe_part_r13 nhe_top_r13
 HANDOFF_MODES   := full_bin reduced_bin scan_shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -33,10 +33,13 @@ handoff_nhe_top_r12_INPUTS  := build/nhe_top_r12/17_final.odb flow/nhe_top_r12/s
                                flow/nhe_top/settings.tcl flow/kit.tcl build/nhe_part_r12/views/nhe_part.lef \
                                build/nhe_part_r12/views/nhe_part_SS.lib build/nhe_part_r12/views/nhe_part_FF.lib
 handoff_nhe_top_r12_STEM    := nhe_top
+handoff_nhe_part_r13_INPUTS := build/nhe_part_r13/17_final.odb flow/nhe_part_r13/settings.tcl \
+                               flow/nhe_part_r12/settings.tcl flow/nhe_part/settings.tcl flow/kit.tcl
+handoff_nhe_part_r13_STEM   := nhe_part
 handoff_nhe_top_r13_INPUTS  := build/nhe_top_r13/17_final.odb flow/nhe_top_r13/settings.tcl \
                                flow/nhe_top_r12/settings.tcl flow/nhe_top/settings.tcl flow/kit.tcl \
-                               build/nhe_part_r12/views/nhe_part.lef build/nhe_part_r12/views/nhe_part_SS.lib \
-                               build/nhe_part_r12/views/nhe_part_FF.lib
+                               build/nhe_part_r13/views/nhe_part.lef build/nhe_part_r13/views/nhe_part_SS.lib \
+                               build/nhe_part_r13/views/nhe_part_FF.lib
 handoff_nhe_top_r13_STEM    := nhe_top
 
 # The top times each partition through the partition's hand-off view of the
@@ -46,7 +49,8 @@ handoff_nhe_top_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
 handoff_nhe_top_eco_BLOCK_LIBS = $(HANDOFF_DIR)/nhe_part/nhe_part_$(1)_$(2).lib
 handoff_nhe_part_r12_BLOCK_LIBS =
 handoff_nhe_top_r12_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part_r12/nhe_part_r12_$(1)_$(2).lib
-handoff_nhe_top_r13_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part_r12/nhe_part_r12_$(1)_$(2).lib
+handoff_nhe_part_r13_BLOCK_LIBS =
+handoff_nhe_top_r13_BLOCK_LIBS  = $(HANDOFF_DIR)/nhe_part_r13/nhe_part_r13_$(1)_$(2).lib
 
 # The partition's abstract comes from its view session; the top's is
 # written here.
@@ -55,6 +59,7 @@ handoff_nhe_top_LEF  := $(HANDOFF_WORK)/nhe_top.lef
 handoff_nhe_top_eco_LEF := $(HANDOFF_WORK)/nhe_top_eco.lef
 handoff_nhe_part_r12_LEF := build/nhe_part_r12/views/nhe_part.lef
 handoff_nhe_top_r12_LEF  := $(HANDOFF_WORK)/nhe_top_r12.lef
+handoff_nhe_part_r13_LEF := build/nhe_part_r13/views/nhe_part.lef
 handoff_nhe_top_r13_LEF  := $(HANDOFF_WORK)/nhe_top_r13.lef
 
 # $(1) level, $(2) log name, $(3) environment, $(4) script

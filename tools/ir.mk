@@ -10,9 +10,9 @@ IR_RAILS       := VDD VSS
 IR_POWER_nhe_part ?= build/signoff/nhe_part/power/instances.tsv
 IR_POWER_nhe_top  ?= build/signoff/nhe_top/power/instances.tsv
 IR_POWER_nhe_top_eco ?= build/signoff/nhe_top_eco/power/instances.tsv
-# Release 1.2's partition is signed off again as release 1.3's.
-IR_POWER_nhe_part_r12 ?= build/signoff/nhe_part_r13/power/instances.tsv
+IR_POWER_nhe_part_r12 ?= build/signoff/nhe_part_r12/power/instances.tsv
 IR_POWER_nhe_top_r12  ?= build/signoff/nhe_top_r12/power/instances.tsv
+IR_POWER_nhe_part_r13 ?= build/signoff/nhe_part_r13/power/instances.tsv
 IR_POWER_nhe_top_r13  ?= build/signoff/nhe_top_r13/power/instances.tsv
 
 # The top spreads each partition's current by the partition's power map,
@@ -21,7 +21,8 @@ nhe_top_IR_INPUTS     = build/nhe_part/ir/$(1).txt
 nhe_top_eco_IR_INPUTS = build/nhe_part/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl
 nhe_part_r12_IR_INPUTS = flow/nhe_part/ir_check.tcl flow/nhe_part/settings.tcl
 nhe_top_r12_IR_INPUTS  = build/nhe_part_r12/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl
-nhe_top_r13_IR_INPUTS  = build/nhe_part_r12/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl \
+nhe_part_r13_IR_INPUTS = flow/nhe_part/ir_check.tcl flow/nhe_part/settings.tcl flow/nhe_part_r12/settings.tcl
+nhe_top_r13_IR_INPUTS  = build/nhe_part_r13/ir/$(1).txt flow/nhe_top/ir_check.tcl flow/nhe_top/settings.tcl \
                          flow/nhe_top_r12/settings.tcl
 
 # ------------------------------------------------------------------------------
@@ -41,12 +42,12 @@ build/$(1)/ir/$(2).txt: build/$(1)/17_final.odb flow/$(1)/ir_check.tcl flow/comm
 	@grep '^ir: .* worst_drop' build/$(1)/ir/$(2).out
 endef
 
-$(foreach level,nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12 nhe_top_r13,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
+$(foreach level,nhe_part nhe_top nhe_top_eco nhe_part_r12 nhe_top_r12 nhe_part_r13 nhe_top_r13,$(foreach rail,$(IR_RAILS),$(eval $(call ir_rule,$(level),$(rail)))))
 
 IR_RESULTS     := $(foreach level,nhe_part nhe_top,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 IR_RESULTS_ECO := $(foreach level,nhe_part nhe_top_eco,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 IR_RESULTS_R12 := $(foreach level,nhe_part_r12 nhe_top_r12,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
-IR_RESULTS_R13 := $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
+IR_RESULTS_R13 := $(foreach level,nhe_part_r13 nhe_top_r13,$(foreach rail,$(IR_RAILS),build/$(level)/ir/$(rail).txt))
 
 # ------------------------------------------------------------------------------
 # Verdict

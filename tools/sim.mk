@@ -49,8 +49,7 @@ $(XCHECK_DIR)/r12/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part_r12/17_fi
 	@mv $@.tmp $@
 	@grep '^XCHECK' $@
 
-# Release 1.3's patched RTL, and its final netlists: release 1.2's partition
-# and release 1.3's top.
+# Release 1.3's patched RTL, and its final netlists.
 $(XCHECK_DIR)/r13/rtl/xcheck.rpt: $(XCHECK_SOURCES) build/r13/src/patched $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv)
 	@mkdir -p $(@D)
 	XCHECK_BUILD=$(XCHECK_DIR)/r13 RTL_DIR=build/r13/src/rtl THREADS=$(XCHECK_THREADS) tools/xcheck.sh rtl > $@.tmp 2>&1 \
@@ -58,9 +57,9 @@ $(XCHECK_DIR)/r13/rtl/xcheck.rpt: $(XCHECK_SOURCES) build/r13/src/patched $(wild
 	@mv $@.tmp $@
 	@grep '^XCHECK' $@
 
-$(XCHECK_DIR)/r13/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part_r12/17_final.odb build/nhe_top_r13/17_final.odb
+$(XCHECK_DIR)/r13/netlist/xcheck.rpt: $(XCHECK_SOURCES) build/nhe_part_r13/17_final.odb build/nhe_top_r13/17_final.odb
 	@mkdir -p $(@D)
-	XCHECK_BUILD=$(XCHECK_DIR)/r13 PART_NETLIST=build/nhe_part_r12/final/nhe_part.v \
+	XCHECK_BUILD=$(XCHECK_DIR)/r13 PART_NETLIST=build/nhe_part_r13/final/nhe_part.v \
 	    TOP_NETLIST=build/nhe_top_r13/final/nhe_top.v THREADS=$(XCHECK_THREADS) \
 	    tools/xcheck.sh netlist > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
