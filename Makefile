@@ -50,7 +50,7 @@ include checks/scan_shift/scan.mk
 
 .PHONY: all synth-part synth-top place-part place-top views-part model bench early \
         check-floorplan picture-part picture-top picture-top-r12 cts route final gds views eco eco-abort eco-source switch-cover-eco clocks modes signoff \
-        signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 \
+        signoff-part signoff-top signoff-eco signoff-r11 signoff-r12 signoff-part-r12 signoff-top-r12 equiv equiv-eco r12-source r12-part r12 equiv-r12 r13-part \
         r13-source r13 equiv-r13 modes-r13 switch-cover-r13 picture-top-r13 signoff-r13 signoff-part-r13 signoff-top-r13 \
         handoff ci ci-bench ci-flow clean
 
@@ -170,13 +170,13 @@ picture-top-r12: build/nhe_top_r12/final/nhe_top.gds flow/nhe_top_r12/picture_ro
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-# Release 1.3's placed levels: the partition is release 1.2's.
-check-floorplan: build/nhe_part_r12/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
-	python3 checks/floorplan_check.py nhe_part --build nhe_part_r12
-	python3 checks/floorplan_check.py nhe_top --build nhe_top_r13 --part-build nhe_part_r12
+# Release 1.3's placed levels.
+check-floorplan: build/nhe_part_r13/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
+	python3 checks/floorplan_check.py nhe_part --build nhe_part_r13
+	python3 checks/floorplan_check.py nhe_top --build nhe_top_r13 --part-build nhe_part_r13
 
-early: build/nhe_part_r12/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
-	signoff run signoff/nhe_part_r13.toml --early build/nhe_part_r12/9_detail_place.def
+early: build/nhe_part_r13/9_detail_place.odb build/nhe_top_r13/9_detail_place.odb
+	signoff run signoff/nhe_part_r13.toml --early build/nhe_part_r13/9_detail_place.def
 	signoff run signoff/nhe_top_r13.toml --early build/nhe_top_r13/9_detail_place.def
 
 # ------------------------------------------------------------------------------
@@ -372,9 +372,11 @@ r12: r12-part build/nhe_top_r12/final/nhe_top.gds \
 # Release 1.3 is release 1.2 with the status patch in eco/ applied after
 # the other two. The patch changes the top's RTL, and adds to the bench and
 # the model, so make stops on a patch that names another file, removes a
-# line of a bench source or touches the partition's RTL. The partition is
-# release 1.2's, and the top is laid out anew from the patched RTL around
-# it, with its clock trees built to the fixed insertions.
+# line of a bench source or touches the partition's RTL. The partition
+# keeps release 1.2's netlist, floorplan and placement, and takes a clock
+# tree that clocks its DFI capture registers ahead of the others. The top
+# is laid out anew from the patched RTL around it, with its clock trees
+# built to the fixed insertions.
 R13_PATCH      := eco/status_keep.patch
 R13_SRC        := build/r13/src
 R13_PART       := build/r13/nhe_part.json
@@ -403,7 +405,7 @@ $(R13_TOP): $(R13_SRC)/patched eco/release_design.py
 	mv $@.tmp $@
 
 $(R13_PART): $(R13_SRC)/patched eco/release_design.py designs/nhe_part.json
-	python3 eco/release_design.py $(R13_SRC) designs/nhe_part.json flow/nhe_part_r12/settings.tcl \
+	python3 eco/release_design.py $(R13_SRC) designs/nhe_part.json flow/nhe_part_r13/settings.tcl \
 	    $(R13_SRC)/design.json > $@.tmp
 	mv $@.tmp $@
 
@@ -417,35 +419,67 @@ build/r13/bench.f: $(R13_SRC)/patched
 switch-cover-r13: build/r13/bench.f checks/switch_cover.sh
 	checks/switch_cover.sh build/switch_cover_r13 build/r13/bench.f
 
-# Synthesis of the top from the patched copy, around release 1.2's partition
-nhe_top_r13_SYNTH_INPUTS := build/nhe_part_r12/views/nhe_part_SS.lib
-$(eval $(call synth_rule,nhe_top_r13,$(R13_TOP),$(TOP_SDC),$(TOP_THREADS),blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,nhe_top))
+# Synthesis of both levels from the patched copy
+R13_PART_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/nhe_part_r13/views/nhe_part_$(corner).lib)
+$(eval $(call synth_rule,nhe_part_r13,$(R13_PART),$(PART_SDC),$(PART_THREADS),,nhe_part))
+nhe_top_r13_SYNTH_INPUTS := build/nhe_part_r13/views/nhe_part_SS.lib
+$(eval $(call synth_rule,nhe_top_r13,$(R13_TOP),$(TOP_SDC),$(TOP_THREADS),blackbox=nhe_part views=build/nhe_part_r13/views/nhe_part_SS.lib,nhe_top))
 
-# Layout. Each stage also depends on the settings that release 1.3's take
-# on, and on the released stage script that its own stage sources.
+# Partition layout. Each stage also depends on the settings that release
+# 1.3's take on, and on the released stage script that its own stage sources.
+$(foreach stage,$(PART_STAGES) views clock_report ir_check,\
+    $(eval nhe_part_r13_$(stage)_INPUTS += flow/nhe_part_r12/settings.tcl flow/nhe_part/settings.tcl \
+        $(if $(shell grep -s 'source flow/nhe_part/$(stage).tcl' flow/nhe_part_r13/$(stage).tcl),flow/nhe_part/$(stage).tcl)))
+nhe_part_r13_6_pins_INPUTS          += build/nhe_part/6_pins.odb
+nhe_part_r13_13_route_repair_INPUTS += flow/nhe_part/port_paths.tcl
+nhe_part_r13_eco_INPUTS             += flow/nhe_part/port_paths.tcl
+nhe_part_r13_VIEW_INPUTS            := $(nhe_part_r13_views_INPUTS)
+$(eval $(call signoff_spef_rule,nhe_part_r13))
+nhe_part_r13_eco_INPUTS += build/nhe_part_r13/16_fill.spef
+
+$(call level_stages,nhe_part_r13,$(PART_STAGES))
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,nhe_part_r13,$(corner),17_final,constraints/nhe_part_views.sdc,nhe_part)))
+build/nhe_part_r13/views/nhe_part.lef: build/nhe_part_r13/views/nhe_part_SS.lib
+	@test -f $@ || { echo "views: the slow view's session wrote no $@"; exit 1; }
+
+$(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_part_r13,$(stage),$(mode)))))
+
+build/nhe_part_r13/final/nhe_part.gds: build/nhe_part_r13/17_final.odb flow/common/gds_merge.py
+	$(GDS_MERGE) -rd def=build/nhe_part_r13/final/nhe_part.def -rd top=nhe_part \
+	    -rd files=build/nhe_part_r13/final/nhe_part.layout_files -rd out=$@ \
+	    > build/nhe_part_r13/logs/gds.out 2>&1 || { tail -20 build/nhe_part_r13/logs/gds.out; rm -f $@; exit 1; }
+	@tail -2 build/nhe_part_r13/logs/gds.out
+
+r13-part: build/nhe_part_r13/final/nhe_part.gds $(R13_PART_VIEWS)
+
+# Top layout. Each stage also depends on the settings that release 1.3's
+# take on, and on the released stage script that its own stage sources.
 $(foreach stage,$(TOP_STAGES) eco_clocks eco_ports views clock_report flat_timing ir_check,\
     $(eval nhe_top_r13_$(stage)_INPUTS += flow/nhe_top_r12/settings.tcl flow/nhe_top/settings.tcl \
         $(if $(shell grep -s 'source flow/nhe_top/$(stage).tcl' flow/nhe_top_r13/$(stage).tcl),flow/nhe_top/$(stage).tcl)))
 nhe_top_r13_6_pins_INPUTS += build/nhe_top/6_pins.odb
-nhe_top_r13_LAYOUT_INPUTS := $(nhe_top_r12_LAYOUT_INPUTS)
+nhe_top_r13_LAYOUT_INPUTS := build/nhe_part_r13/views/nhe_part.lef build/nhe_part_r13/views/nhe_part_SS.lib \
+                             build/nhe_part_r13/views/nhe_part_FF.lib
 nhe_top_r13_10_cts_INPUTS += flow/nhe_top/island_roots.tcl flow/nhe_top_r13/tree_padding.tcl \
                              flow/nhe_top_r13/insertion_trees.tcl flow/nhe_top/island_balance.tcl \
                              flow/nhe_top/cfg_balance.tcl \
-                             build/nhe_part_r12/reports/clock_17_final_full_bin.rpt \
-                             build/nhe_part_r12/reports/clock_17_final_reduced_bin.rpt
-$(eval $(call signoff_spef_rule,nhe_top_r13))
-nhe_top_r13_eco_INPUTS += build/nhe_top_r13/16_fill.spef
+                             build/nhe_part_r13/reports/clock_17_final_full_bin.rpt \
+                             build/nhe_part_r13/reports/clock_17_final_reduced_bin.rpt
 
-$(call level_stages,nhe_top_r13,$(TOP_STAGES))
+# The reduced bin's clock offsets and the DFI inputs' port stage follow the
+# fill on the routed top, ahead of the hold and slew repair. The port stage
+# reads flat timing's and the top's DFI port tables of the clock-offset
+# stage, and the repair starts on sign-off's extraction of the port stage.
+R13_TOP_STAGES := $(PLACE_STAGES) $(filter-out eco 17_final,$(ROUTE_STAGES)) eco_clocks eco_ports eco 17_final
+nhe_top_r13_eco_ports_INPUTS  += $(R13_PORT_TABLES)
+nhe_top_r13_eco_INPUTS        += build/nhe_top_r13/eco_ports.spef
 
-# Trial of flat hold at FF in the reduced bin: the reduced bin's clocks are
-# offset and the DFI inputs sized on the routed top, and flat timing then
-# runs on that stage. The trial stages branch off the hold and slew repair
-# and feed no release file (run 039).
-nhe_top_r13_eco_clocks_INPUTS += build/nhe_part_r12/reports/clock_17_final_reduced_bin.rpt
-nhe_top_r13_eco_ports_INPUTS += $(R13_PORT_TABLES)
-$(eval $(call stage_rule,nhe_top_r13,eco_clocks,eco))
-$(eval $(call stage_rule,nhe_top_r13,eco_ports,eco_clocks))
+build/nhe_top_r13/eco_ports.spef: build/nhe_top_r13/eco_ports.odb flow/common/parasitics.tcl
+	PARASITICS_LEVEL=nhe_top_r13 PARASITICS_STAGE=eco_ports $(EXTRACT) -log build/nhe_top_r13/logs/eco_ports_spef.log \
+	    flow/common/parasitics.tcl > build/nhe_top_r13/logs/eco_ports_spef.out 2>&1 \
+	    || { tail -20 build/nhe_top_r13/logs/eco_ports_spef.out; exit 1; }
+$(call level_stages,nhe_top_r13,$(R13_TOP_STAGES))
 
 $(foreach stage,10_cts 17_final,$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_report_rule,nhe_top_r13,$(stage),$(mode)))))
 
@@ -463,20 +497,21 @@ picture-top-r13: build/nhe_top_r13/final/nhe_top.gds flow/nhe_top_r13/picture_ro
 	magick build/nhe_top_r13/nhe_top_routed.png -colors 32 -define png:compression-level=9 doc/images/nhe_top_r13_routed.png
 	@ls -l doc/images/nhe_top_r13_routed.png
 
-# Equivalence of the top's final netlist with the patched RTL
-$(eval $(call equiv_rule,nhe_top_r13,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part_r12/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part_r12/views/nhe_part_SS.lib,dont_care,nhe_top))
-equiv-r13: build/nhe_part_r12/reports/equiv.rpt build/nhe_top_r13/reports/equiv.rpt
+# Equivalence of both final netlists with the patched RTL
+$(eval $(call equiv_rule,nhe_part_r13,ck_ch clk_bd scan_clk,rst_ch_n=0,,$(KIT_SLOW_LIBS),scan_en=0 scan_mode=0,,sdc=$(PART_SDC),free,nhe_part))
+$(eval $(call equiv_rule,nhe_top_r13,ck_ch0 ck_ch1 ck_ch2 ck_ch3 clk_bd clk_cfg scan_clk,rst_bd_n=0 rst_cfg_n=0 rst_ch0_n=0 rst_ch1_n=0 rst_ch2_n=0 rst_ch3_n=0,nhe_part,$(KIT_SLOW_LIBS) build/nhe_part_r13/views/nhe_part_SS.lib,scan_en=0 scan_mode=0,$(TOP_SCAN_FEEDS),sdc=$(TOP_SDC) blackbox=nhe_part views=build/nhe_part_r13/views/nhe_part_SS.lib,dont_care,nhe_top))
+equiv-r13: build/nhe_part_r13/reports/equiv.rpt build/nhe_top_r13/reports/equiv.rpt
 
 # Slack by mode after each repair step, for release 1.3's two levels, with
 # the released levels' constraints
-nhe_part_r12_STEM := nhe_part
+nhe_part_r13_STEM := nhe_part
 nhe_top_r13_STEM  := nhe_top
-$(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call mode_report_rule,$(level),$(stage),$(mode),$(corner)))))))
-$(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(eval $(call mode_summary_rule,$(level),$(stage)))))
-modes-r13: $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),build/$(level)/reports/modes_$(stage).rpt))
+$(foreach level,nhe_part_r13 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call mode_report_rule,$(level),$(stage),$(mode),$(corner)))))))
+$(foreach level,nhe_part_r13 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),$(eval $(call mode_summary_rule,$(level),$(stage)))))
+modes-r13: $(foreach level,nhe_part_r13 nhe_top_r13,$(foreach stage,$(REPAIR_STAGES),build/$(level)/reports/modes_$(stage).rpt))
 
-r13: r12-part build/nhe_top_r13/final/nhe_top.gds \
-     $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
+r13: r13-part build/nhe_top_r13/final/nhe_top.gds \
+     $(foreach level,nhe_part_r13 nhe_top_r13,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -499,7 +534,7 @@ signoff-part-r12: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS) $(R12_
 signoff-top-r12: build/nhe_top_r12/final/nhe_top.gds $(R12_TOP)
 	signoff run signoff/nhe_top_r12.toml -j 8 --record --out build/signoff/nhe_top_r12
 
-signoff-part-r13: build/nhe_part_r12/final/nhe_part.gds $(R12_PART_VIEWS) $(R13_PART)
+signoff-part-r13: build/nhe_part_r13/final/nhe_part.gds $(R13_PART_VIEWS) $(R13_PART)
 	signoff run signoff/nhe_part_r13.toml -j 8 --record --out build/signoff/nhe_part_r13
 
 signoff-top-r13: build/nhe_top_r13/final/nhe_top.gds $(R13_TOP)
@@ -524,7 +559,7 @@ signoff-r12: r12
 
 # Release 1.3: both levels, then the project's own checks on them.
 signoff-r13: r13
-	python3 checks/flow_check.py nhe_part_r12 nhe_top_r13
+	python3 checks/flow_check.py nhe_part_r13 nhe_top_r13
 	$(MAKE) signoff-part-r13
 	$(MAKE) signoff-top-r13
 	$(MAKE) -k checks-r13 scan-shift-r13 xcheck-r13 flat-timing-r13 fixed-insertion-r13 ir-check-r13
@@ -576,11 +611,11 @@ ci-bench: $(R13_PART) $(R13_TOP)
 # by side.
 ci-flow:
 	$(MAKE) -j1 build/nhe_part/17_final.odb views-part build/nhe_top/6_pins.odb
-	$(MAKE) -j1 build/nhe_part_r12/17_final.odb $(R12_PART_VIEWS) build/nhe_top_r13/17_final.odb
-	python3 checks/flow_check.py nhe_part_r12 nhe_top_r13
+	$(MAKE) -j1 build/nhe_part_r13/17_final.odb $(R13_PART_VIEWS) build/nhe_top_r13/17_final.odb
+	python3 checks/flow_check.py nhe_part_r13 nhe_top_r13
 	$(MAKE) -j$(MODE_REPORT_JOBS) modes-r13
 	$(MAKE) -j2 equiv-r13
 
 clean:
-	rm -rf build/nhe_part build/nhe_top build/nhe_top_eco build/nhe_part_r12 build/nhe_top_r12 build/nhe_top_r13 \
+	rm -rf build/nhe_part build/nhe_top build/nhe_top_eco build/nhe_part_r12 build/nhe_top_r12 build/nhe_part_r13 build/nhe_top_r13 \
 	    build/eco build/r12 build/r13

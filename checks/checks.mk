@@ -53,16 +53,15 @@ checks-r12: $(R12_CLOCK_REPORTS) build/nhe_part_r12/17_final.odb build/nhe_top_r
 	done; \
 	exit $$status
 
-# The same checks on release 1.3's levels: release 1.2's partition and
-# release 1.3's top.
-R13_CLOCK_REPORTS := $(foreach level,nhe_part_r12 nhe_top_r13,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
+# The same checks on release 1.3's levels.
+R13_CLOCK_REPORTS := $(foreach level,nhe_part_r13 nhe_top_r13,$(foreach mode,$(CLOCK_MODES),build/$(level)/reports/clock_17_final_$(mode).rpt))
 
-checks-r13: $(R13_CLOCK_REPORTS) build/nhe_part_r12/17_final.odb build/nhe_top_r13/17_final.odb
+checks-r13: $(R13_CLOCK_REPORTS) build/nhe_part_r13/17_final.odb build/nhe_top_r13/17_final.odb
 	@status=0; \
-	for check in "clock_check.py --part-reports build/nhe_part_r12/reports --top-reports build/nhe_top_r13/reports" \
-	             "cell_check.py --part build/nhe_part_r12/final/nhe_part.def --top build/nhe_top_r13/final/nhe_top.def" \
-	             "floorplan_check.py nhe_part --build nhe_part_r12 --final" \
-	             "floorplan_check.py nhe_top --build nhe_top_r13 --part-build nhe_part_r12 --final"; do \
+	for check in "clock_check.py --part-reports build/nhe_part_r13/reports --top-reports build/nhe_top_r13/reports" \
+	             "cell_check.py --part build/nhe_part_r13/final/nhe_part.def --top build/nhe_top_r13/final/nhe_top.def" \
+	             "floorplan_check.py nhe_part --build nhe_part_r13 --final" \
+	             "floorplan_check.py nhe_top --build nhe_top_r13 --part-build nhe_part_r13 --final"; do \
 	    echo "checks: $$check"; \
 	    python3 checks/$$check || status=1; \
 	done; \

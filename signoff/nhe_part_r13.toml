@@ -2,17 +2,18 @@
 # nhe_part_r13.toml : sign-off configuration of release 1.3's partition
 # ==============================================================================
 
-# Release 1.3's partition is release 1.2's layout, signed off again with
-# release 1.3's bench and model. The status patch changes no RTL of the
+# Release 1.3's partition keeps release 1.2's netlist, floorplan, pins and
+# placement, with its own clock tree and DFI capture paths, and is signed off
+# with release 1.3's bench and model. The status patch changes no RTL of the
 # partition, which make confirms before it applies the patch. The limits
 # are the partition's own.
 include = "signoff/nhe_part.limits.toml"
 design  = "build/r13/nhe_part.json"
 
 [files]
-synth = "build/nhe_part_r12/synth/nhe_part_r12.v"
-def   = "build/nhe_part_r12/final/nhe_part.def"
-gds   = "build/nhe_part_r12/final/nhe_part.gds"
+synth = "build/nhe_part_r13/synth/nhe_part_r13.v"
+def   = "build/nhe_part_r13/final/nhe_part.def"
+gds   = "build/nhe_part_r13/final/nhe_part.gds"
 
 # ------------------------------------------------------------------------------
 # Frozen layout
@@ -22,7 +23,7 @@ gds   = "build/nhe_part_r12/final/nhe_part.gds"
 [frozen]
 start  = "build/nhe_part/final/nhe_part.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2's layout of the power patch's netlist in the released floorplan: cells, clock tree and wires were laid out anew, the pins and outline are the released ones"
+reason = "release 1.2's placement of the power patch's netlist in the released floorplan, with a clock tree, DFI capture paths and wires laid out anew: the pins and outline are the released ones"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Release 1.3's top is release 1.2's with the status patch, laid out anew in
-# the released floorplan around release 1.2's partition, with its clock
+# the released floorplan around release 1.3's partition, with its clock
 # trees built to the fixed insertions. The limits are the top's own.
 include = "signoff/nhe_top.limits.toml"
 design  = "build/r13/nhe_top.json"
@@ -102,10 +102,10 @@ model = ["macros/fakeregfile_64x64.sv"]
 # The channel partition, hardened once and placed four times.
 [[macro]]
 name = "nhe_part"
-lef  = "build/nhe_part_r12/views/nhe_part.lef"
-gds  = "build/nhe_part_r12/final/nhe_part.gds"
+lef  = "build/nhe_part_r13/views/nhe_part.lef"
+gds  = "build/nhe_part_r13/final/nhe_part.gds"
 report = "build/signoff/nhe_part_r13/report.json"
-lib  = { slow = "build/nhe_part_r12/views/nhe_part_SS.lib", typical = "build/nhe_part_r12/views/nhe_part_TT.lib", fast = "build/nhe_part_r12/views/nhe_part_FF.lib" }
+lib  = { slow = "build/nhe_part_r13/views/nhe_part_SS.lib", typical = "build/nhe_part_r13/views/nhe_part_TT.lib", fast = "build/nhe_part_r13/views/nhe_part_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Benches at KEY_LANES 2 and 3

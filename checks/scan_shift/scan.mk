@@ -60,14 +60,21 @@ $(SCAN_DIR)/r12/nhe_top/scan.rpt: build/nhe_part_r12/17_final.odb build/nhe_top_
 
 scan-shift-r12: $(SCAN_DIR)/r12/nhe_part/scan.rpt $(SCAN_DIR)/r12/nhe_top/scan.rpt
 
-# Release 1.3's top, with release 1.2's partition, whose own chains the
-# partition's run above covers.
-$(SCAN_DIR)/r13/nhe_top/scan.rpt: build/nhe_part_r12/17_final.odb build/nhe_top_r13/17_final.odb $(SCAN_SOURCES)
+# Release 1.3's levels.
+$(SCAN_DIR)/r13/nhe_part/scan.rpt: build/nhe_part_r13/17_final.odb $(SCAN_SOURCES)
 	@mkdir -p $(@D)
 	SCAN_BUILD=$(SCAN_DIR)/r13 SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) \
-	    checks/scan_shift/run.sh nhe_top build/nhe_part_r12/final/nhe_part.v build/nhe_top_r13/final/nhe_top.v \
+	    checks/scan_shift/run.sh nhe_part build/nhe_part_r13/final/nhe_part.v \
 	    > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@grep '^SCAN' $@
 
-scan-shift-r13: $(SCAN_DIR)/r12/nhe_part/scan.rpt $(SCAN_DIR)/r13/nhe_top/scan.rpt
+$(SCAN_DIR)/r13/nhe_top/scan.rpt: build/nhe_part_r13/17_final.odb build/nhe_top_r13/17_final.odb $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	SCAN_BUILD=$(SCAN_DIR)/r13 SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) \
+	    checks/scan_shift/run.sh nhe_top build/nhe_part_r13/final/nhe_part.v build/nhe_top_r13/final/nhe_top.v \
+	    > $@.tmp 2>&1 || { tail -30 $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^SCAN' $@
+
+scan-shift-r13: $(SCAN_DIR)/r13/nhe_part/scan.rpt $(SCAN_DIR)/r13/nhe_top/scan.rpt

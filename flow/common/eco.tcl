@@ -4,10 +4,11 @@
 
 # Sourced by each level's stage after its settings. The routed design is
 # extracted, repaired, routed again where it changed and extracted again;
-# a round that makes timing worse is taken back by the repair itself.
+# a round that makes timing worse is taken back by the repair itself. A
+# level with routed stages after the fill names the last in eco_from_stage.
 
 set ::clock_tree_built 1
-set from_stage 16_fill
+set from_stage [expr {[info exists eco_from_stage] ? $eco_from_stage : "16_fill"}]
 source flow/common/open_stage.tcl
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 
@@ -33,8 +34,8 @@ if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
 
-# Where the level names sign-off's extraction of the fill stage, hold is
-# first repaired on it. The router's own extraction reads some hold paths
+# Where the level names sign-off's extraction of the stage that it starts
+# from, hold is first repaired on it. The router's own extraction reads some hold paths
 # between clock trees up to 5 ps more optimistic than sign-off does.
 if {[info exists signoff_hold_spef]} {
     read_spef $signoff_hold_spef

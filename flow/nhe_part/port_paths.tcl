@@ -77,7 +77,27 @@ port_path_protect $chains 0
 # SLVT chains
 # ------------------------------------------------------------------------------
 # Before routing, every buffer on the paths becomes SLVT and hold is padded
-# with SLVT buffers alone. A routed layout keeps its cells and wires.
+# with SLVT buffers alone. Where a level names port_path_stripped, the
+# chains' cells of those masters go first, and the padding replaces their
+# delay. A routed layout keeps its cells and wires.
+if {!$port_path_routed && [info exists port_path_stripped]} {
+    set stripped {}
+    foreach chain $chains {
+        foreach inst [lindex $chain 1] {
+            foreach pattern $port_path_stripped {
+                if {[string match $pattern [[$inst getMaster] getName]]} {
+                    lappend stripped [$inst getName]
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $stripped] > 0} {
+        remove_buffers {*}$stripped
+    }
+    puts "port paths: [llength $stripped] cells of [join $port_path_stripped] taken out of the chains"
+    set chains [port_path_chains]
+}
 if {!$port_path_routed} {
     set swapped 0
     foreach chain $chains {
@@ -103,9 +123,15 @@ if {!$port_path_routed} {
 # ------------------------------------------------------------------------------
 # Each chain takes, one cell at a time, the flavour (and before routing the
 # size) that best evens out its hold and setup shortfalls. The capture
-# register may change flavour too, and keeps its size. A flavour swap keeps
-# the footprint, so a routed layout needs no new wires.
+# register may change flavour too, and before routing the size of
+# port_path_capture_sizes where a level names them; otherwise it keeps its
+# size. A flavour swap keeps the footprint, so a routed layout needs no new
+# wires.
 set sizes [expr {$port_path_routed ? {} : $port_path_sizes}]
+set capture_sizes {}
+if {!$port_path_routed && [info exists port_path_capture_sizes]} {
+    set capture_sizes $port_path_capture_sizes
+}
 set moved 0
 set worst 1e9
 foreach chain $chains {
@@ -118,7 +144,7 @@ foreach chain $chains {
         foreach name $names {
             set current [get_property $name ref_name]
             regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $current -> size flavour
-            set other_sizes [expr {[get_full_name $name] eq [get_full_name $capture] ? {} : $sizes}]
+            set other_sizes [expr {[get_full_name $name] eq [get_full_name $capture] ? $capture_sizes : $sizes}]
             set choices {}
             foreach other [concat [list $size] $other_sizes] {
                 foreach other_flavour $port_path_flavours {

@@ -3,8 +3,11 @@
 # ==============================================================================
 
 # Release 1.2 keeps the released partition's settings and builds in a
-# folder of its own from the power patch's netlist.
-set build_name nhe_part_r12
+# folder of its own from the power patch's netlist. A later release sets its
+# own build name before it sources this file.
+if {![info exists build_name]} {
+    set build_name nhe_part_r12
+}
 source flow/nhe_part/settings.tcl
 
 # ------------------------------------------------------------------------------

@@ -6,21 +6,24 @@ source flow/nhe_top_r13/settings.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-set from_stage eco
+set from_stage 16_fill
 source flow/common/open_stage.tcl
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 
-# Trial stage, which feeds no release file (run 039). In flat timing the
-# DFI inputs' hold at FF in the reduced bin counts from the mean clk_bd
-# arrival over every register of the block, and the clk_bd trunk's derates
-# leave each capture register some 50 ps later than that reference. The
+# Runs on the filled routed top, ahead of the DFI port stage and the ECO,
+# whose hold and slew repair then sees the offsets. In flat timing the DFI
+# inputs' hold at FF in the reduced bin counts from the mean clk_bd arrival
+# over every register of the block, and the clk_bd trunk's derates leave
+# each capture register some 50 ps later than that reference. The
 # partitions hold 85 % of those registers, so only the top's own registers
 # and the islands can move the reference on their own. They go
 # eco_top_shift later here, with clk_cfg, which must stay with the top's
-# clk_bd leaves. Partitions with a lead then go that far past the reference
-# partition: a later partition gains the others hold through the mean and
-# gives up its own. Delay buffers go in ahead of the loads, measured on
-# the extracted routed wires at SS, and are trimmed once routed.
+# clk_bd leaves. The routed feeds bring the partitions' clk_bd pins some
+# 10 ps apart, and a later partition's DFI inputs lose that much hold at FF;
+# each partition is then brought level at FF with the latest one, within
+# eco_partition_window. Delay buffers go in ahead of the loads, measured on
+# the extracted routed wires, at SS for the top and at FF for the
+# partitions, and are trimmed once routed.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -54,25 +57,15 @@ proc mean_register_arrival {clock_name skip_pattern} {
     return [expr {$sum / $count}]
 }
 
-proc part_insertion {} {
-    set report [format $::part_clock_report reduced_bin]
-    set file [open $report r]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^clock: reduced_bin clk_bd pins \d+ insertion mean ([0-9.]+) } $text -> mean]} {
-        error "eco clocks: no reduced_bin clk_bd line in $report"
-    }
-    return $mean
-}
-set part_mean_insertion [part_insertion]
-
+# A partition is measured by its clk_bd pin's early arrival at FF. The
+# partitions share one layout, so level pins give level leaves.
 proc measure {name} {
     if {[string match u_part* $name]} {
-        set arrival [get_property [get_pins $name/clk_bd] arrival_max_rise]
+        set arrival [get_property [get_pins $name/clk_bd] arrival_min_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
             error "eco clocks: no arrival at $name/clk_bd"
         }
-        return [expr {$arrival + $::part_mean_insertion}]
+        return $arrival
     }
     if {[string match u_island* $name]} {
         return [mean_register_arrival clk_bd_island[string index $name end] ""]
@@ -108,7 +101,7 @@ lappend chains clk_cfg [list u_clk_cfg_mux.u_mux/A1]
 foreach n {0 1 2 3} {
     lappend chains u_island$n [switch_loads $n]
 }
-foreach n [dict keys $eco_partition_leads] {
+foreach n {0 1 2 3} {
     lappend chains u_part$n [list u_part$n/clk_bd]
 }
 
@@ -119,11 +112,11 @@ set before [dict create]
 foreach {name loads} $chains {
     dict set before $name [measure $name]
 }
-set reference [measure u_part$eco_reference_partition]
+set latest [tcl::mathfunc::max {*}[lmap n {0 1 2 3} {dict get $before u_part$n}]]
 set aims [dict create]
 foreach {name loads} $chains {
     if {[string match u_part* $name]} {
-        dict set aims $name [expr {$reference + [dict get $eco_partition_leads [string index $name end]]}]
+        dict set aims $name $latest
     } else {
         dict set aims $name [expr {[dict get $before $name] + $eco_top_shift}]
     }
@@ -136,7 +129,8 @@ foreach {name loads} $chains {
 # The new nets carry no parasitics until they are routed, so buffers go in
 # one a chain and a round, and each round is routed and extracted before
 # the chains are measured again. A chain takes no more buffers once it is
-# within eco_clock_window of its aim.
+# within eco_clock_window of its aim, a partition within
+# eco_partition_window.
 proc route_edits {} {
     return [layout_follow_edits -detailed \
         -route_args [list -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer] \
@@ -149,7 +143,8 @@ set added [dict create]
 for {set round 1} {1} {incr round} {
     set short {}
     dict for {name loads} $chain_loads {
-        if {[measure $name] < [dict get $aims $name] - $eco_clock_window} {
+        set window [expr {[string match u_part* $name] ? $eco_partition_window : $eco_clock_window}]
+        if {[measure $name] < [dict get $aims $name] - $window} {
             lappend short $name
         }
     }
@@ -229,7 +224,7 @@ foreach {name loads} $chains {
         [measure $name] [dict get $aims $name]]
 }
 foreach n {0 1 2 3} {
-    puts [format "eco clocks: u_part%d mean leaf %7.1f ps" $n [measure u_part$n]]
+    puts [format "eco clocks: u_part%d clk_bd pin at FF %7.1f ps" $n [measure u_part$n]]
 }
 
 # ------------------------------------------------------------------------------
@@ -247,6 +242,7 @@ global_connect
 check_placement -verbose
 
 write_db      $build_dir/eco_clocks.odb
+write_def     $build_dir/eco_clocks.def
 write_verilog -remove_cells $physical_cells $build_dir/eco_clocks.v
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef    $build_dir/eco_clocks.spef

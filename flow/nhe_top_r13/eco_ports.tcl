@@ -10,7 +10,8 @@ set from_stage eco_clocks
 source flow/common/open_stage.tcl
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 
-# Trial stage, which feeds no release file (run 039). Each DFI input that
+# Runs after the clock offsets, and the ECO starts from its database. Each
+# DFI input that
 # flat timing reads short of eco_port_hold_aim at FF in the reduced bin gets
 # delay between its port buffer and the partition pin, from a weaker port
 # buffer, a delay cell or both. A choice may cost at SS what the port keeps
@@ -215,7 +216,6 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-write_db      $build_dir/eco_ports.odb
-write_verilog -remove_cells $physical_cells $build_dir/eco_ports.v
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef    $build_dir/eco_ports.spef
+# The DEF is extracted by sign-off's extractor for the ECO's hold repair.
+write_db  $build_dir/eco_ports.odb
+write_def $build_dir/eco_ports.def

@@ -191,4 +191,51 @@ set buffers [pad_chain [list get_pins -of_objects [get_nets $port_net_name] -fil
 puts [format "insertion trees: clk_bd trunk %d buffers (%s), partitions' mean leaf %.1f ps to %.1f against %.1f" \
     [llength $buffers] [lmap buffer $buffers {get_property $buffer ref_name}] $before [eval $measure] \
     [expr {[dict get $insertion_figures reduced_bin] + [dict get $insertion_leads reduced_bin]}]]
+# ------------------------------------------------------------------------------
+# The top's own clk_bd leaves
+# ------------------------------------------------------------------------------
+# The reduced bin's DFI inputs count their hold, at the top and in flat
+# timing, from the mean arrival over clk_bd registers, where the top's own
+# weigh in. Delay buffers go in ahead of the top's own clk_bd tree, at its
+# mux, until its mean leaf stands top_clk_bd_shift later than the trunk left
+# it, so that the repair stages find the DFI inputs' hold at the top in
+# hand and give it no delay that full-bin setup would pay for. The clk_cfg
+# balance then follows these leaves, and the command outputs, which count
+# from them, take the hold repair.
+proc own_clk_bd_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk_bd]] {
+        if {[string match u_island* [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "insertion trees: no clk_bd registers of the top's own"
+    }
+    return [expr {$sum / $count}]
+}
+set mux_box [[$block findInst u_clk_bd_mux.u_mux] getBBox]
+set x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2.0 / $dbu}]
+set y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2.0 / $dbu}]
+set before [own_clk_bd_arrival]
+set mux [get_cells u_clk_bd_mux.u_mux]
+set mux_kept [[$block findInst u_clk_bd_mux.u_mux] isDoNotTouch]
+if {$mux_kept} {
+    unset_dont_touch $mux
+}
+set buffers [pad_chain [list get_pins u_clk_bd_mux.u_mux/A1] $island_delay_buffer $x $y top_clk_bd_shift \
+    [list own_clk_bd_arrival] [expr {$before + $top_clk_bd_shift}] $insertion_steps]
+if {$mux_kept} {
+    set_dont_touch $mux
+}
+puts [format "insertion trees: top's own clk_bd %d buffers (%s), mean leaf %.1f ps to %.1f against %.1f" \
+    [llength $buffers] [lmap buffer $buffers {get_property $buffer ref_name}] $before [own_clk_bd_arrival] \
+    [expr {$before + $top_clk_bd_shift}]]
 unset_case_analysis [get_ports scan_mode]

@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # Release 1.3 keeps release 1.2's top settings and builds in a folder of its
-# own from the status patch's netlist, around release 1.2's partition.
+# own from the status patch's netlist, around release 1.3's partition.
 set build_name      nhe_top_r13
-set part_build_name nhe_part_r12
+set part_build_name nhe_part_r13
 source flow/nhe_top_r12/settings.tcl
 
 # ------------------------------------------------------------------------------
@@ -27,6 +27,10 @@ set insertion_leads      [dict create full_bin 30.0 reduced_bin 0.0]
 set insertion_steps      10
 set insertion_trim_cells $island_trim_cells
 
+# The top's own clk_bd leaves stand this much past the trunk's aim
+# (Tomato-NHE Specification, section 17.5).
+set top_clk_bd_shift     25.0
+
 # The clk_bd trunk stands under the clk_bd pin in the strip, with a cell of
 # some 20 ps a step.
 set trunk_buffer         BUFx4f_ASAP7_75t_R
@@ -40,26 +44,37 @@ set island_balance_steps 16
 set cfg_balance_steps    48
 
 # ------------------------------------------------------------------------------
-# Trial of flat hold at FF in the reduced bin
+# Reduced-bin clock offsets on the routed top
 # ------------------------------------------------------------------------------
-# The trial stages, which feed no release file, put the top's own clk_bd
-# leaves, the islands in the reduced bin and clk_cfg this much later, and
-# bring partitions 2 and 3 this far past partition 1, whose DFI inputs keep
-# the least room for hold delay. Partitions 0 and 1 keep their routed trees.
-# A shift past some 22 ps breaks the flow's hold on the command outputs of
-# partition 0 (run 039).
-set eco_top_shift            22.0
-set eco_reference_partition  1
-set eco_partition_leads      [dict create 2 5.0 3 5.0]
+# In flat timing the DFI inputs' hold at FF in the reduced bin counts from
+# the mean clk_bd arrival over every register of the block. The routed
+# feeds leave the partitions' clk_bd pins some 10 ps apart, and a later
+# partition's DFI inputs lose that much hold at FF. On the filled routed
+# top, each partition's clk_bd pin is brought level at FF with the latest
+# partition's. A delay buffer moves a pin some 9 ps at FF, so a partition
+# within eco_partition_window of the latest keeps its feed. The ECO's repair
+# then sees the offsets (Tomato-NHE Specification, section 17.5). The top's
+# own leaves took their shift in the tree stage.
+set eco_top_shift            0.0
+set eco_partition_window     5.0
 set eco_clock_buffer         BUFx4f_ASAP7_75t_SL
 set eco_clock_trim_cells     $island_trim_cells
 set eco_clock_window         7.0
 set eco_clock_steps          6
 
-# DFI inputs are sized to this much flat hold at FF in the reduced bin, and
-# keep this much of each full-bin setup figure.
-set eco_port_hold_aim        1.0
-set eco_port_setup_keep      1.0
+# ------------------------------------------------------------------------------
+# DFI port stage
+# ------------------------------------------------------------------------------
+# Each DFI input that flat timing of the clock-offset stage reads short of
+# eco_port_hold_aim at FF in the reduced bin takes a weaker port buffer, a
+# delay cell or both, within each of its full-bin setup figures less
+# eco_port_setup_keep, since routed buffers come out a little slower than
+# their estimate. The ECO starts from this stage, and repairs hold first on
+# sign-off's extraction of it.
+set eco_from_stage           eco_ports
+set signoff_hold_spef        $build_dir/eco_ports.spef
+set eco_port_hold_aim        1.5
+set eco_port_setup_keep      2.0
 set eco_port_swap_cells      {BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
                               BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set eco_port_delay_cells     {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
