@@ -89,12 +89,13 @@ fixed-insertion-r13: $(call fixed_results,nhe_top_r13) checks/flat_timing_check.
 # worst slack from every DFI port for the port stage, which sizes their
 # paths ahead of the ECO.
 R13_PORT_DIR    := build/nhe_top_r13/ports
+R13_PORT_INPUTS := $(filter-out build/nhe_top_r13/17_final.odb,$(FLAT_INPUTS_nhe_top_r13))
 R13_PORT_TABLES := $(R13_PORT_DIR)/flat_reduced_bin_FF_hold.ports $(R13_PORT_DIR)/flat_full_bin_SS_setup.ports \
                    $(R13_PORT_DIR)/fixed_full_bin_SS_setup.ports $(R13_PORT_DIR)/top_full_bin_SS_setup.ports
 
 # $(1) flat or fixed, $(2) mode, $(3) corner, $(4) side
 define port_table_rule
-$(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).ports: build/nhe_top_r13/eco_clocks.odb $(FLAT_INPUTS_nhe_top_r13) \
+$(R13_PORT_DIR)/$(1)_$(2)_$(3)_$(4).ports: build/nhe_top_r13/eco_clocks.odb $(R13_PORT_INPUTS) \
                                          constraints/nhe_top_flat_$(2).sdc constraints/nhe_top_$(2).sdc
 	@mkdir -p $(R13_PORT_DIR)
 	FLAT_TOP_STAGE=eco_clocks FLAT_PORT_TABLE=$$@.tmp FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SIDE=$(4) \
