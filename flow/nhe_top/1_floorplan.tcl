@@ -81,6 +81,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set tap_area [expr {$taps * $tap_area}]
 
+# A level that keeps a released outline names its die height, and the strip
+# takes what the port band and the partition row leave of it.
+if {[info exists released_die_height]} {
+    set strip [expr {$released_die_height - $core_margin_top - $port_band - $part_height}]
+}
 set core_height [expr {$port_band + $part_height + $strip}]
 set die_height  [expr {$core_height + $core_margin_top}]
 

@@ -9,6 +9,14 @@ set part_build_name nhe_part_r13
 source flow/nhe_top_r12/settings.tcl
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The die is the released one (490.32 x 158.49 um), so that the outline and the
+# north pins stay where the base die expects them, whatever the netlist's
+# area.
+set released_die_height 158.49
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 # The partitions' mean leaves are brought to the fixed insertions from the
