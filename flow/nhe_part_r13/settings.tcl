@@ -5,7 +5,7 @@
 # Release 1.3's partition keeps release 1.2's netlist, floorplan, pins and
 # placement, and builds in a folder of its own. Its DFI chains are laid out
 # anew with less delay at SS for their delay at FF (Tomato-NHE
-# Specification, sections 9.1 and 17.4).
+# Specification, sections 9.1 and 17.5).
 set build_name nhe_part_r13
 source flow/nhe_part_r12/settings.tcl
 
@@ -21,7 +21,7 @@ source flow/nhe_part_r12/settings.tcl
 # times sum lower than SDFHx1's. The chains are evened out with a little
 # more hold in hand than setup; the top's DFI port stage then adds hold
 # delay to each input that flat timing reads short (Tomato-NHE
-# Specification, section 17.4).
+# Specification, section 17.5).
 set port_path_stripped      {HB*}
 set port_path_flavours      {SL}
 set port_path_capture_sizes {SDFHx1 SDFHx2}
