@@ -98,27 +98,30 @@ the same PLL with aligned rising edges.
 The PHY's budget assumes the partition leaves 380 ps after the ck_ch{n} block pin in the full bin, and every clk_bd
 leaf 650 ps after the block pin in the reduced bin, at every corner. Release 1.3's top builds its trees to those
 figures (Tomato-NHE Specification, section 17.2). The table gives them against release 1.3's final trees at the slow
-corner, as the project's clock check of run 038 reads them.
+corner, as the project's clock check of run 040 reads them.
 
 ==========================================  ========  ====================================================
-Item                                        Figure    Release 1.3 (run 038)
+Item                                        Figure    Release 1.3 (run 040)
 ==========================================  ========  ====================================================
-Partition, pin to leaves, either bin        380 ps    301.0 to 327.4 ps, mean 309.9 to 314.7 ps
-Partition skew, either mode                 60 ps     21.7 ps
-ck_ch{n} block pin to partition n leaves    380 ps    408.4 to 430.4 ps, mean 417.3 to 417.7 ps
-clk_bd block pin to partition leaves        650 ps    638.1 to 670.3 ps, mean 647.0 to 657.5 ps
-clk_bd block pin to the top's leaves        650 ps    627.6 to 677.9 ps, mean 647.1 ps
-clk_bd skew across the hierarchy            120 ps    50.3 ps
-Island n leaves against partition n         60 ps     22.6 to 28.4 ps full bin, 25.0 to 32.2 ps reduced
-clk_cfg leaves against clk_bd leaves        120 ps    50.3 ps (clk_cfg leaves 634.8 to 637.7 ps)
+Partition, pin to leaves, either bin        380 ps    301.3 to 327.8 ps, mean 310.1 to 314.9 ps
+Partition skew, either mode                 60 ps     21.8 ps
+ck_ch{n} block pin to partition n leaves    380 ps    408.6 to 430.8 ps, mean 417.4 to 417.9 ps
+clk_bd block pin to partition leaves        650 ps    657.5 to 684.8 ps, mean 666.3 to 671.8 ps
+clk_bd block pin to the top's leaves        650 ps    649.8 to 701.8 ps, mean 668.9 ps
+clk_bd skew across the hierarchy            120 ps    52.0 ps
+Island n leaves against partition n         60 ps     21.7 to 28.8 ps full bin, 21.8 to 35.0 ps reduced
+clk_cfg leaves against clk_bd leaves        120 ps    48.9 ps (clk_cfg leaves 668.1 to 677.6 ps)
 ==========================================  ========  ====================================================
 
 The full bin's leaves stand about 37 ps behind the figure on purpose. The DFI inputs have 212 ps inside the block
-against the command outputs' 347 ps, and the lead gives them part of the outputs' margin. The project's
-fixed-insertion check times every channel port against the PHY's edge at the figure with the real trees, and passes
-setup at SS (+21.6 ps full bin, +76.9 ps reduced bin) and hold at SS (+63.1 ps and +46.1 ps) in run 038. At FF the
-trees run at about 0.55 of their SS insertion, so the command outputs change before a PHY edge that stays at the
-figure, by up to 91.4 ps in the full bin and 248.9 ps in the reduced bin (section 9). Releases 1.0 to 1.2 left the
+against the command outputs' 347 ps, and the lead gives them part of the outputs' margin. In the reduced bin the
+partition leaves stand 16 to 22 ps behind the figure on average, where the clk_bd trunk's last step, the routed feeds
+and the levelling of the partitions' clk_bd pins at FF left them, and the top's own clk_bd leaves about 25 ps behind
+on purpose, which gives the DFI inputs hold at FF in flat timing (Tomato-NHE Specification, section 17.5). The
+project's fixed-insertion check times every channel port against the PHY's edge at the figure with the real trees,
+and passes setup at SS (+30.1 ps full bin, +90.5 ps reduced bin) and hold at SS (+68.8 ps and +62.0 ps) in run 040.
+At FF the trees run at about 0.55 of their SS insertion, so the command outputs change before a PHY edge that stays
+at the figure, by up to 89.3 ps in the full bin and 237.1 ps in the reduced bin (section 9). Releases 1.0 to 1.2 left the
 partition leaves at 395.5 to 496.3 ps after the ck_ch{n} pin and 437.8 to 471.4 ps after the clk_bd pin (run 030).
 
 Each island is balanced against its partition after the tree is built (Tomato-NHE Specification, section 5.4), so that
@@ -417,17 +420,19 @@ the top's 29 of 30 and 16 of 20 in both releases.
 
 The integrator should also note the limits below.
 
-- Release 1.3 builds the trees to the fixed insertions, with the full bin's leaves 408 to 430 ps after the ck_ch{n}
-  block pin (section 2.2). At FF they arrive at about 0.55 of that, and a PHY that keeps its edge 380 ps or 650 ps
-  after the block pin at every corner sees the command outputs change up to 91.4 ps (full bin) and 248.9 ps (reduced
-  bin) before its edge. Release 1.3 lists both in signoff/pending. Releases 1.0 to 1.2 leave the partition registers'
-  edge 395.5 to 496.3 ps after the ck_ch{n} pin and 437.8 to 471.4 ps after the clk_bd pin.
-- Flat timing of release 1.3 misses hold at FF on the reduced bin's DFI inputs by 11.1 ps, the cost of the clk_bd
-  trunk's derate, and signoff/pending lists it (Tomato-NHE Specification, section 17.4).
+- Release 1.3 builds the trees to the fixed insertions, with the full bin's leaves 408 to 431 ps after the ck_ch{n}
+  block pin and the reduced bin's 657 to 685 ps after the clk_bd pin (section 2.2). At FF they arrive at about 0.55
+  of that, and a PHY that keeps its edge 380 ps or 650 ps after the block pin at every corner sees the command outputs
+  change up to 89.3 ps (full bin) and 237.1 ps (reduced bin) before its edge. Release 1.3 lists both in
+  signoff/pending. Releases 1.0 to 1.2 leave the partition registers' edge 395.5 to 496.3 ps after the ck_ch{n} pin
+  and 437.8 to 471.4 ps after the clk_bd pin.
+- Flat timing of release 1.3 passes every session, with 0.3 ps of hold at FF on the reduced bin's DFI inputs and
+  0.1 ps of setup at SS on the full bin's (run 040). The margins rest on the top's DFI port stage, which reads each
+  input's flat timing on the routed top (Tomato-NHE Specification, section 17.5).
 - The GDS holds the SRAM cells empty, so the SRAM layouts must be merged at integration. The kit has no LVS deck, and
   sign-off LVS traced the metal and vias to the cells' pins without extracting devices (run 030).
-- The top's setup margin is +1.1 ps at SS, on the DFI inputs in the full bin, which the island lead of section 2.2
-  makes the top's worst paths on purpose.
+- The top's setup margin is +4.4 ps at SS, on the DFI inputs in the full bin, which the island lead of section 2.2
+  makes the top's worst paths on purpose (run 040).
 - From an unknown power-up state the simulator clears the partitions' reset synchronizers only at their clock's first
   edge (section 4). The benches judge the power-up reset from its fourth clk_bd edge; an integrator's own
   simulation from random initial values should allow the same.
@@ -506,11 +511,13 @@ STATUS                    LOST and OVERRUN survive rst_bd_n alone and rst_cfg_n 
                           Specification, section 3.2)
 Other registers and ID    Unchanged
 Pins, outline, grid       Unchanged at both levels, held by each level's frozen table against release 1.0's
-Clocks                    The partition leaves stand 408 to 430 ps after the ck_ch{n} pin and 638 to 670 ps after
-                          the clk_bd pin, every clk_bd and clk_cfg leaf 628 to 678 ps after its pin (section 2.2)
-Views                     ``make handoff`` builds release 1.3's views into build/handoff/nhe_part_r12/ (release 1.2's
-                          partition) and build/handoff/nhe_top_r13/, each file holding the cells nhe_part and
-                          nhe_top
+Clocks                    The partition leaves stand 408 to 431 ps after the ck_ch{n} pin and 657 to 685 ps after
+                          the clk_bd pin, every clk_bd and clk_cfg leaf 650 to 702 ps after its pin (section 2.2)
+DFI capture paths         The partition's DFI chains are laid out anew and may take SDFHx2 capture registers, and the
+                          top's port stage gives DFI inputs delay within their setup (Tomato-NHE Specification,
+                          section 17.5)
+Views                     ``make handoff`` builds release 1.3's views into build/handoff/nhe_part_r13/ and
+                          build/handoff/nhe_top_r13/, each file holding the cells nhe_part and nhe_top
 ========================  ============================================================================================
 
 Releases 1.0 to 1.2 build, sign off and hand off from commit bb289dc of the repository, whose ``make signoff`` and

@@ -347,10 +347,11 @@ ck_ch{n} at the top            The partition's leaves 380 ps after the block pin
                                partition's feed buffer and the island's feed directly, and delay buffers
                                ahead of the partition pin bring the partition's mean leaf to the figure
                                plus a lead of 30 ps (section 17.2)
-clk_bd at the top              650 ps from the block pin to every leaf. A trunk of delay buffers right
-                               after the pin carries every clk_bd load, and brings each partition's
-                               clk_bd pin to about 340 ps, so partition leaves land at 650 ps, within
-                               120 ps of the top's own leaves
+clk_bd at the top              650 ps from the block pin to the partition leaves. A trunk of delay
+                               buffers right after the pin carries every clk_bd load, and brings each
+                               partition's clk_bd pin to about 340 ps, so partition leaves land at
+                               650 ps, within 120 ps of the top's own leaves, which stand about 25 ps
+                               later (section 17.5)
 clk_cfg                        Balanced with the top's clk_bd leaves within 120 ps, because paths between
                                the two are timed as synchronous
 Island n                       Balanced against partition n's mean leaf arrival within 60 ps in each
@@ -1090,9 +1091,9 @@ Release 1.3 has release 1.2's function, outlines, ports and pins at both levels.
 reset of one domain while no job runs, and its top builds the clock trees to the fixed insertions of section 5.3. Its
 RTL is release 1.2's with a third patch in eco/ (eco/status_keep.patch), applied after the other two to a copy of the
 sources. The patch changes the top's RTL and adds to the bench and the reference model. make stops on a patch that
-changes any other file, removes a line from a bench source or changes an RTL file of the partition. The partition is
-release 1.2's layout, signed off again with release 1.3's bench, and the top is laid out anew in the released
-floorplan.
+changes any other file, removes a line from a bench source or changes an RTL file of the partition. The partition
+keeps release 1.2's netlist, floorplan, placement and clock tree, with DFI capture paths laid out anew (section 17.5),
+and the top is laid out anew in the released floorplan.
 
 17.1 LOST and OVERRUN across resets
 -----------------------------------
@@ -1140,18 +1141,22 @@ clk_cfg balance of sections 5.4 and 16.7 then follow the new leaves.
 The full bin's lead follows from the port budgets. With the leaves at the figure, the fixed-insertion check read the
 DFI inputs at -3.5 ps of setup and the command outputs at +50 ps (run 037), since the DFI capture has 212 ps where the
 outputs have 347 (sections 9.1 and 9.3). Each ps of lead moves a ps of setup from the outputs to the inputs and adds
-to the outputs' hold. The table gives the trees of run 038 from the block's pins at SS.
+to the outputs' hold. The table gives the trees of release 1.3's second layout from the block's pins at SS (run 040).
 
 ==================================  =============  ============================================================
-Tree                                Figure         Run 038
+Tree                                Figure         Run 040
 ==================================  =============  ============================================================
-Partitions from ck_ch{n}            380 ps         408.4 to 430.4 ps, mean 417.3 to 417.7 ps (5 delay buffers)
-Partitions from clk_bd              650 ps         638.1 to 670.3 ps, mean 647.0 to 657.5 ps (trunk of 10)
-Top's own clk_bd leaves             650 ps         627.6 to 677.9 ps, mean 647.1 ps
-clk_cfg leaves                      clk_bd         634.8 to 637.7 ps (22 delay buffers)
-Islands against partitions          60 ps          22.6 to 28.4 ps full bin, 25.0 to 32.2 ps reduced bin
-clk_bd skew across the hierarchy    120 ps         50.3 ps
+Partitions from ck_ch{n}            380 ps         408.6 to 430.8 ps, mean 417.4 to 417.9 ps (5 delay buffers)
+Partitions from clk_bd              650 ps         657.5 to 684.8 ps, mean 666.3 to 671.8 ps (trunk of 11)
+Top's own clk_bd leaves             650 ps         649.8 to 701.8 ps, about 25 ps later on purpose (section 17.5)
+clk_cfg leaves                      clk_bd         668.1 to 677.6 ps
+Islands against partitions          60 ps          21.7 to 28.8 ps full bin, 21.8 to 35.0 ps reduced bin
+clk_bd skew across the hierarchy    120 ps         52.0 ps
 ==================================  =============  ============================================================
+
+The trunk's last step left the partitions' mean clk_bd leaf 9.7 ps past 650 ps on placement parasitics, and the
+routed feeds and the levelling of section 17.5 add to that. The fixed-insertion check, which judges the ports against
+the PHY's edge at the figure, passes at SS in both bins.
 
 The longer trees carry more of the 5% derate. The reduced bin's port paths and the paths between clk_cfg and clk_bd,
 whose launch and capture share no clock path or are timed from a port's reference register, lose about 10% of the
@@ -1169,25 +1174,52 @@ sessions, down to -94.0 ps of setup at SS in the reduced bin (run 037).
 17.4 Results and open items
 ---------------------------
 
-The table gives the two project timing checks on release 1.3's final layouts (run 038).
+The table gives the two project timing checks on release 1.3's final layouts (run 040).
 
 ==========================  ==========  ==========  ==========  ====================================================
 Check and mode              Setup, SS   Hold, SS    Hold, FF    Worst paths
 ==========================  ==========  ==========  ==========  ====================================================
-Fixed insertion, full bin   +21.6 ps    +63.1 ps    -91.4 ps    Command outputs, DFI inputs for hold at SS
-Fixed insertion, reduced    +76.9 ps    +46.1 ps    -248.9 ps   DFI inputs for setup, command outputs for hold
-Flat timing, full bin       +5.1 ps     +26.8 ps    +8.8 ps     DFI inputs for setup
-Flat timing, reduced bin    +6.4 ps     +1.1 ps     -11.1 ps    clk_cfg to clk_bd for setup, DFI inputs for hold
-Flat timing, scan shift     +68.0 ps    +26.8 ps    0.0 ps      DFI inputs on scan_clk for hold at FF
+Fixed insertion, full bin   +30.1 ps    +68.8 ps    -89.3 ps    DFI inputs at SS, command outputs for hold at FF
+Fixed insertion, reduced    +90.5 ps    +62.0 ps    -237.1 ps   DFI inputs for setup, command outputs for hold
+Flat timing, full bin       +0.1 ps     +26.9 ps    +10.2 ps    DFI inputs for setup
+Flat timing, reduced bin    +7.9 ps     +6.2 ps     +0.3 ps     clk_cfg to clk_bd for setup, DFI inputs for hold
+Flat timing, scan shift     +98.6 ps    +26.9 ps    +10.2 ps    the top's own registers for hold at FF
 ==========================  ==========  ==========  ==========  ====================================================
 
-Three rows of signoff/pending follow from these figures. Hold at FF against the fixed edge cannot be met on the
-command outputs, because an output that meets setup at SS in the full bin reaches the pin at FF well before the edge
-that the PHY keeps at every corner, and the reduced bin's edge is 270 ps later than the full bin's on the same paths.
-Whether the PHY's edge moves with the corner is a question for the PHY's owner. Flat timing's hold at FF on the
-reduced bin's DFI inputs misses by the trunk's derate. Delay at the top costs about twice as much full-bin setup at SS
-as it gains hold at FF, where the same paths keep 5.1 ps and up, and the top's own registers and islands, 15 % of the
-clk_bd registers, move the flat reference by 15 % of their shift while the command outputs' hold at the top takes the
-whole shift. Trials of both on the routed top reached -2.2 ps at best, and then missed full-bin setup and the command
-outputs' hold (run 039). The fourth row is the top's final utilization, 60.17 % against 62 % +- 1, for the same reason
-as release 1.2's.
+Two rows of signoff/pending follow from these figures. Hold at FF against the fixed edge cannot be met on the command
+outputs, because an output that meets setup at SS in the full bin reaches the pin at FF well before the edge that the
+PHY keeps at every corner, and the reduced bin's edge is 270 ps later than the full bin's on the same paths. Whether
+the PHY's edge moves with the corner is a question for the PHY's owner. Flat timing passes every session with the DFI
+input paths of section 17.5. The third row is the top's final utilization, 60.84 % against 62 % +- 1, for the same
+reason as release 1.2's.
+
+17.5 DFI input paths across the hierarchy
+-----------------------------------------
+
+Flat timing times a DFI input's hold at FF in the reduced bin from a reference register near the mean clk_bd arrival
+over every register of the block, through some 360 ps of clock path at FF, to the capture register's late arrival,
+with no credit for the clock paths' common part. The trunk that brings the leaves to 650 ps widens that spread, and
+the input's hold delay, wherever it stands, costs about twice its hold at FF in full-bin setup at SS, where the same
+path is timed. Release 1.3's second layout meets that hold with four steps, one in the partition and three at the
+top, and keeps the released outlines, pins and fixed insertions.
+
+1. The partition's DFI chains. Each DFI input reaches its capture register through buffers alone. Before routing,
+   the delay cells that hold repair put on the chains go, since their slow-to-fast ratio is the highest of the
+   buffers, and SLVT buffers pad the chains again. Every cell of a chain and the capture register stay SLVT, and the
+   capture register may take SDFHx2, which on release 1.2's chains read 1.6 ps more hold at FF for 0.3 ps less setup
+   at SS than SDFHx1. The chains are then evened out by size with 9 ps of hold and 7 ps of setup in hand, as the
+   flow's constraints read them. The partition keeps release 1.2's netlist, floorplan, pins, placement and clock
+   tree.
+2. The top's own clk_bd leaves. After the trunk, delay buffers ahead of the top's own clk_bd tree move its leaves
+   about 25 ps later, which moves the flat reference later, and the reference of the top's own DFI budgets too, so
+   that the repair stages find the DFI inputs' hold at the top in hand and give them no delay that full-bin setup
+   would pay for. clk_cfg follows these leaves, and the command outputs, which count from them, take the hold repair.
+3. Partition clock pins level at FF. The routed feeds leave the partitions' clk_bd pins some 10 ps apart, and a
+   later partition's DFI inputs lose that much hold at FF. On the filled routed top, a delay buffer ahead of each
+   partition's clk_bd pin that stands more than 5 ps, about half a delay buffer, before the latest brings it level at
+   FF, measured on the extracted routed wires and trimmed once routed.
+4. The top's DFI port stage. Flat timing, the fixed-insertion check and the top's own timing of the clock-offset stage
+   write each DFI input's worst slack. Each input that flat timing reads short of 1.5 ps of hold at FF in the reduced
+   bin takes a weaker port buffer, a delay cell or both, within each of its full-bin setup figures less 2 ps. The
+   stage adds delay only, so the partition's chains keep setup in hand for it. The ECO then starts from this stage,
+   and repairs hold first on sign-off's extraction of it.

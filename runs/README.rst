@@ -78,6 +78,8 @@ Run  Level     Stage reached                   WNS (ps)   TNS (ps)     Hold (ps)
 038  nhe_top   release 1.3, whole sign-off     +3.9       0            +9.3        none             0      n/a
 039  nhe_top   flat hold trial A, clocks       -6.7       n/a          -12.2       none             0      n/a
 039  nhe_top   flat hold trial B, sizing       +0.2       0            -2.6        none             0      n/a
+040  nhe_part  release 1.3, second layout      +5.6       0            +10.1       none             0      n/a
+040  nhe_top   release 1.3, second layout      +4.4       0            +9.4        none             0      n/a
 ===  ========  ==============================  =========  ===========  ==========  ===============  =====  ==========
 
 Overflow is the congestion estimate of a trial global route on the placed
@@ -86,7 +88,7 @@ detailed routing fills with ease, and the worst gcell. From run 009 on,
 the figures are the flow's final timing on extracted parasitics: WNS and
 TNS at SS, hold at FF, and overflow the global route's (none: no gcell
 over its capacity), and DRC is the router's own marker count on the final
-layout; runs 024, 026, 028 to 030, 034 and 036 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
+layout; runs 024, 026, 028 to 030, 034, 036, 038 and 040 give the sign-off's worst setup and hold over every mode and corner. Area is the cell area that the tool
 reports, SRAMs included, and the partitions' area in the top's figure;
 run 001 gives synthesis area. The hold figures of runs 002 and 004 are a
 clock-gating check on the test clock mux that the constraints of the time
@@ -178,3 +180,7 @@ netlist, and only the pairs within runs 005 and 006 share one.
 - ``039_flat_hold_reduced_bin.rst``: flat hold at FF in the reduced bin,
   its cause, and trials of clock offsets and DFI input delay on release
   1.3's routed top, none of which meets it.
+- ``040_release_1_3_second_layout.rst``: release 1.3's second layout, with
+  the partition's DFI chains and the top's clock offsets and port stage
+  that meet flat hold at FF in the reduced bin, the trials on the way, and
+  the sign-off of both levels.

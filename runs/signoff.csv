@@ -31,19 +31,19 @@ nhe_part_r12,timed_endpoints,51887
 nhe_part_r12,wire_length_um,243320
 nhe_part_r13,bench_key_lanes,4
 nhe_part_r13,bench_keys_per_pc_cycle,4
-nhe_part_r13,cell_area_um2,7101.47
+nhe_part_r13,cell_area_um2,7137.14
 nhe_part_r13,core_area_um2,12145.5
 nhe_part_r13,die_area_um2,15642.8
 nhe_part_r13,excepted_endpoints,550
 nhe_part_r13,exceptions,48
-nhe_part_r13,hold_slack_ns,0.006669
+nhe_part_r13,hold_slack_ns,0.01006
 nhe_part_r13,max_delays_ns,6.5
 nhe_part_r13,period_ns,0.666667
-nhe_part_r13,power_mw,78.3204
-nhe_part_r13,setup_slack_ns,0.005089
+nhe_part_r13,power_mw,78.817
+nhe_part_r13,setup_slack_ns,0.005642
 nhe_part_r13,synth_cells,38435
 nhe_part_r13,timed_endpoints,51887
-nhe_part_r13,wire_length_um,243320
+nhe_part_r13,wire_length_um,244478
 nhe_top,bench_key_lanes,4
 nhe_top,bench_keys_per_pc_cycle,4
 nhe_top,cell_area_um2,4603.42
@@ -94,17 +94,17 @@ nhe_top_r12,timed_endpoints,46278
 nhe_top_r12,wire_length_um,375052
 nhe_top_r13,bench_key_lanes,4
 nhe_top_r13,bench_keys_per_pc_cycle,4
-nhe_top_r13,cell_area_um2,4378.67
+nhe_top_r13,cell_area_um2,4451.52
 nhe_top_r13,core_area_um2,76381.6
 nhe_top_r13,die_area_um2,77710.8
-nhe_top_r13,excepted_endpoints,2774
+nhe_top_r13,excepted_endpoints,2768
 nhe_top_r13,exceptions,47
-nhe_top_r13,hold_slack_ns,0.009256
+nhe_top_r13,hold_slack_ns,0.009379
 nhe_top_r13,lane_rate,1
 nhe_top_r13,max_delays_ns,3.40667
 nhe_top_r13,period_ns,0.666667
-nhe_top_r13,power_mw,339.107
-nhe_top_r13,setup_slack_ns,0.003914
-nhe_top_r13,synth_cells,19443
+nhe_top_r13,power_mw,341.387
+nhe_top_r13,setup_slack_ns,0.004403
+nhe_top_r13,synth_cells,19808
 nhe_top_r13,timed_endpoints,46374
-nhe_top_r13,wire_length_um,379659
+nhe_top_r13,wire_length_um,385023
