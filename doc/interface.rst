@@ -567,22 +567,22 @@ reset ends has no effect, because no job runs.
 The PHY and the base die count each port's budget from the partition leaves at a fixed insertion after the block's
 clock pin, 380 ps after ck_ch{n} in the full bin and 650 ps after clk_bd in the reduced bin, at every corner. The
 external share of each period is given in the table below, with the leaves' arrival after the block's clock pin in
-release 1.3's layout at SS (run 038). A minimum input delay of 0 means that the data changes no earlier than that
+release 1.3's layout at SS (run 040). A minimum input delay of 0 means that the data changes no earlier than that
 edge.
 
 ==========================  ===========  ===========  ==============  ==============  ===============================
 Ports                       Mode         Period (ps)  Input delay     Output delay    Leaves after the clock pin
 ==========================  ===========  ===========  ==============  ==============  ===============================
-dfi{n}_*                    full_bin     666.7        0 to 435 ps     none            ck_ch{n} + 408 to 430 ps
-dfi{n}_*                    reduced_bin  1,000        0 to 650 ps     none            clk_bd + 638 to 670 ps
-cmd{n}_*                    full_bin     666.7        0 to 300 ps     0 to 300 ps     ck_ch{n} + 408 to 430 ps
-cmd{n}_*                    reduced_bin  1,000        0 to 450 ps     0 to 450 ps     clk_bd + 638 to 670 ps
-cfg_*                       both         2,000        0 to 800 ps     0 to 800 ps     clk_cfg + 635 to 638 ps
+dfi{n}_*                    full_bin     666.7        0 to 435 ps     none            ck_ch{n} + 409 to 431 ps
+dfi{n}_*                    reduced_bin  1,000        0 to 650 ps     none            clk_bd + 658 to 685 ps
+cmd{n}_*                    full_bin     666.7        0 to 300 ps     0 to 300 ps     ck_ch{n} + 409 to 431 ps
+cmd{n}_*                    reduced_bin  1,000        0 to 450 ps     0 to 450 ps     clk_bd + 658 to 685 ps
+cfg_*                       both         2,000        0 to 800 ps     0 to 800 ps     clk_cfg + 668 to 678 ps
 ==========================  ===========  ===========  ==============  ==============  ===============================
 
-At FF the leaves arrive at about 0.55 of these figures, 214 to 237 ps after ck_ch{n} and 326 to 372 ps after clk_bd,
-so a PHY that keeps its edge at the fixed insertion at every corner sees the command outputs change up to 91 ps (full
-bin) and 249 ps (reduced bin) before its edge. Inputs are driven as by a BUFx4_ASAP7_75t_R, and every output drives
+At FF the leaves arrive at about 0.55 of these figures, 213 to 237 ps after ck_ch{n} and 336 to 374 ps after clk_bd,
+so a PHY that keeps its edge at the fixed insertion at every corner sees the command outputs change up to 89 ps (full
+bin) and 237 ps (reduced bin) before its edge. Inputs are driven as by a BUFx4_ASAP7_75t_R, and every output drives
 4 fF.
 
 
