@@ -13,7 +13,8 @@ input paths open to change (Tomato-NHE Specification, section 17.5). The RTL, th
 the pins and the fixed insertions stay.
 
 The partition and the top were built with ``make`` from commit ac1dd96, each level from its synthesis, and both
-levels then ran their whole sign-off. The partition's final DEF is 9bdb6d6f and the top's de87d057.
+levels then ran their whole sign-off. The partition's final DEF is 9bdb6d6f and the top's de87d057. A clean CI run of
+the same commit with an empty HOME (``make ci``, 88 minutes, beside the sign-offs) built the same two files.
 
 2. The partition's DFI chains
 =============================
